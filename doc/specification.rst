@@ -1,0 +1,801 @@
+.. ====================================================================
+.. specification.rst   Kerikeri-LLR block specification
+.. ====================================================================
+
+==========================================
+Kerikeri-LLR soft-read decompressor
+==========================================
+
+1 Design
+========
+
+Kerikeri-LLR receives soft reads from two flash channel PHYs, expands the
+compressed hard and soft planes into two codeword buffers per channel and
+serves the LDPC decoder's read port with 4-bit LLRs. The level is
+``kerikeri_llr``, one flat block in ASAP7 with ``core_clk`` at 1.0 GHz. Eight
+copies sit in the SSD controller, one per channel pair.
+
+Each channel PHY sends 32-bit words on its own clock. An ingress stage packs
+two words into a 64-bit entry and crosses it into the core through a two-clock
+FIFO. A segment parser reads the page header and hands each segment to one of
+``LANES`` decode lanes. Each lane retires one code per cycle and assembles
+64-bit plane words, which a write crossbar scatters into four banks of the
+channel's filling buffer. When all 864 plane words of a page are written, the
+buffer becomes ready and a descriptor is queued for the decoder. The LLR
+mapper answers read requests five cycles after they are made, mapping each
+cell's three plane bits through the page's LLR set. Firmware loads the LLR
+table over AHB-Lite.
+
+The main figures are listed in the following table.
+
+==============================  ===========================================
+Item                            Value
+==============================  ===========================================
+Core clock                      1.0 GHz (``core_clk``)
+Channel word rate               800 MHz x 32 bits per channel
+Codeword                        18,432 cells, 3 planes of 288 words
+Buffers                         2 per channel, 4 banks of 256 x 64 each
+LLR table                       256 groups x 8 LLRs of 4 bits
+Decode lanes                    ``LANES`` per channel (3 to 6, see 5.4)
+Read latency                    5 cycles, one 256-bit beat per cycle
+SRAM macros                     16 ``fakeram_256x64``, 2 ``fakeregfile_64x64``,
+                                1 ``fakeram7_256x32``
+==============================  ===========================================
+
+The ports, registers and the order of simultaneous requests are given in the
+interface specification (*Kerikeri-LLR interface*). This document gives the
+page format, the units, clocking and resets, and the derivation of the main
+sizes and margins.
+
+2 Page format
+=============
+
+2.1 Words and entries
+---------------------
+
+A page is one codeword. The PHY sends it as 32-bit words with ``chN_sop`` on
+the first word and ``chN_eop`` on the last. The ingress packs two consecutive
+words into one 64-bit entry, the first word in bits 31:0 and the second in
+bits 63:32. All bit streams in a page are read from bit 0 of an entry upwards
+and then into the next entry. A well-formed page has an even number of words.
+
+The page consists of 28 header entries followed by the segment data. The
+entry count of a page is therefore 28 plus the sum of its segment lengths.
+
+2.2 Header
+----------
+
+Header entry 0 is laid out as follows.
+
+==========  ==========  ====================================================
+Bits        Field       Value
+==========  ==========  ====================================================
+31:0        sync        ``32'h4C4C_5253``
+39:32       group       Wordline group, the LLR table address
+55:40       tag         Page tag, returned in the descriptor
+63:56       count       Segment count, must be 108
+==========  ==========  ====================================================
+
+Header entries 1 to 27 hold 108 segment fields of 16 bits. The field of
+segment ``s`` is in entry ``1 + s/4``, bits ``16*(s mod 4) + 15`` down to
+``16*(s mod 4)``. Each field is laid out as follows.
+
+==========  ==========  ====================================================
+Bits        Field       Value
+==========  ==========  ====================================================
+0           kind        0 raw, 1 Rice
+3:1         k           Rice parameter (0 to 7), ignored for raw
+7:4         length      Entries of segment data, 8 for raw, 1 to 8 for Rice
+15:8        reserved    Sent as zero, ignored
+==========  ==========  ====================================================
+
+2.3 Segments
+------------
+
+Each of the three planes (0 hard, 1 soft 1, 2 soft 2) is cut into 36
+segments of 512 cells, or 8 plane words. Segment ``s`` (0 to 107) covers plane
+``p = s / 36`` and plane words ``8*(s mod 36)`` to ``8*(s mod 36) + 7``.
+Segment data follows the header in index order, so all hard-plane segments
+come first. Every segment occupies exactly its header length in entries.
+
+A raw segment is 8 entries, each one plane word. Bit ``c`` of entry ``w`` is
+cell ``c`` of the segment's plane word ``w``.
+
+A Rice segment starts with a 10-bit code count in bits 9:0 of its first
+entry. Its codes follow from bit 10, back to back. The bits after the last
+code, up to the end of the segment's last entry, are padding and are ignored.
+
+2.4 Rice codes
+--------------
+
+A code starts with a unary quotient ``q``: ``q`` one bits then a zero bit. A
+run code (``q`` from 0 to 14) then carries ``k`` remainder bits, least
+significant bit first, and stands for ``q * 2^k + rem`` zero cells followed
+by one cell at 1. Its length is ``q + 1 + k`` bits.
+
+Quotient 15 is the escape. Fifteen one bits and a zero bit are followed by a
+5-bit count ``n - 1``, least significant bit first, and by ``n`` raw cells
+(1 to 32) in order. The escape emits exactly those ``n`` cells. Its length is
+``21 + n`` bits, 53 at most, so a 64-bit window from any bit position holds a
+whole code. A sixteenth one bit where the escape's zero belongs is a decode
+error.
+
+Cells are emitted into the segment from cell 0 upwards. The cells of the last
+code that fall beyond cell 511 are dropped, so a final run may be longer than
+the rest of the segment. A segment that ends with cells still missing is
+completed with zero cells.
+
+2.5 Format errors
+-----------------
+
+The following table lists every format error and its outcome. A header error
+discards the page before it claims a buffer. The other errors are reported in
+the page's descriptor, and the cells of such a page are undefined, but the
+page still writes all 864 plane words and completes normally.
+
+================================  ==============================================
+Error                             Outcome
+================================  ==============================================
+Wrong sync pattern                Header error: page discarded up to the next
+                                  ``chN_sop``, channel header error counted
+Segment count other than 108      Header error, as above
+Length 0 or over 8, or a raw      Header error, as above
+segment whose length is not 8
+Page ends or restarts inside the  Header error, as above
+header (an entry with the end
+flag, or a start flag)
+Rice code count of zero, or       Decode error in the descriptor, missing cells
+codes that end before cell 511    are zero
+Codes left after cell 511         Decode error, the remaining codes are skipped
+A code that runs past the         Decode error, the segment's remaining cells
+segment's last entry              are zero
+Sixteen leading one bits          Decode error
+End flag before the last data     Truncated in the descriptor, the rest of the
+entry, or a start flag inside     segment is decoded from zero entries and the
+the segment data                  remaining segments are written as zeros
+Last data entry without the end   Overlong in the descriptor, entries are
+flag                              discarded up to the end flag or the next start
+================================  ==============================================
+
+Entries that arrive while no page is open and that carry no start flag are
+discarded without being counted.
+
+3 Units
+=======
+
+Every unit is one module in ``rtl/``. The units of the two channels are
+identical. All core units use ``core_clk`` and a synchronous active-low reset
+``rst_n`` from the core reset synchronizer. The channel units of the core side
+also clear on ``flush``, which is high while the channel's flush handshake
+holds the core side clear (4.4). Clock gates are instances of
+``clock_gate`` with ``scan_en`` on their test input. Internal transfers use
+valid and ready, and a transfer takes place in a cycle where both are high.
+
+The units are listed in the following table.
+
+================  ======  ==================  ======================================
+Unit              Copies  Clock               Function
+================  ======  ==================  ======================================
+ingress           2       chN_rclk, core_clk  Pin capture, word pairing, almost-full,
+                                              flush handshake, FIFO read staging
+fifo_ram          2       chN_rclk, core_clk  ``fakeregfile_64x64``, Gray pointers,
+                                              64 x 2 flag array
+segment_parser    2       core_clk            Header check, segment fields, claim,
+                                              dispatch of segments to lanes
+decode_lane       2 x L   core_clk            Input queue, one code per cycle,
+                                              plane word assembly
+write_crossbar    2       core_clk            Lane words to 4 bank queues, one
+                                              write per bank index per cycle
+buffer_control    2       core_clk            Buffer states, word counts, errors,
+                                              descriptors
+bank_ram          16      core_clk            ``fakeram_256x64`` with a write and a
+                                              read port
+llr_mapper        1       core_clk            Read pipeline, LLR sets, table
+                                              arbiter, descriptor arbiter
+table_ram         1       core_clk            ``fakeram7_256x32``
+ahb_regs          1       hclk, core_clk      AHB-Lite slave, registers, bridge
+clock_gate        many    any                 ``ICGx1`` with test enable
+clock_mux         4       any                 Functional or scan clock at a root
+sync_cell         many    any                 Two-stage synchronizer
+reset_sync        4       any                 Reset synchronizer, see 4.3
+================  ======  ==================  ======================================
+
+3.1 ingress
+-----------
+
+The write side captures ``chN_valid``, ``chN_sop``, ``chN_eop`` and
+``chN_data`` in flops at the pins. A word pair is written to the FIFO as one
+entry with a start flag (``chN_sop`` of its first word) and an end flag
+(``chN_eop`` of either word). A word with ``chN_eop`` in the first half of a
+pair is written at once with bits 63:32 zero. A word with ``chN_sop`` while a
+first half is waiting writes the waiting half first, without an end flag.
+
+``chN_almost_full`` is a register. It is high while the write side is in
+reset or in flush (4.4), and otherwise while the FIFO holds 56 entries or
+more, counted from the write pointer and the synchronized read pointer. A
+word that arrives while the FIFO is full is dropped. Words are also dropped
+during reset and flush, and after a flush until the next ``chN_sop``.
+
+The core side presents entries to the parser through a two-entry staging
+register, so that the FIFO's registered read does not cost a cycle per entry.
+It runs the core side of the flush handshake and drives ``flush``.
+
+============================  =====  ========  =======================================
+Port                          Width  Dir       Function
+============================  =====  ========  =======================================
+rclk, rclk_rst_n              1      in        Channel clock, channel reset (sync)
+phy_valid, phy_sop, phy_eop   1      in        From the pins
+phy_data                      32     in        From the pins
+almost_full                   1      out       To the pin, from a register
+clk, rst_n, scan_en           1      in        Core clock and reset, test enable
+entry_valid, entry_ready      1      out, in   Entry to the parser
+entry_data                    64     out
+entry_start, entry_end        1      out       Framing flags of the entry
+flush                         1      out       Core side of the channel held clear
+============================  =====  ========  =======================================
+
+3.2 fifo_ram
+------------
+
+``fifo_ram`` wraps ``fakeregfile_64x64`` as a two-clock FIFO of 64 entries.
+The flags are kept in a 64 x 2 flop array written with the entry. The write
+and read pointers are 7-bit binary counters with Gray copies, and each Gray
+copy crosses through a ``sync_cell`` per bit. The read port is registered, so
+``rd_data`` and ``rd_flags`` are valid in the cycle after ``rd_en``. The
+write pointer is cleared by ``wr_clear`` and the read pointer by ``rd_clear``.
+
+============================  =====  ========  =======================================
+Port                          Width  Dir       Function
+============================  =====  ========  =======================================
+wr_clk, wr_rst_n              1      in        Write clock and reset
+wr_en, wr_clear               1      in        Write one entry, clear the pointer
+wr_data, wr_flags             64, 2  in
+wr_level                      7      out       Entries held, as the write side sees it
+rd_clk, rd_rst_n, scan_en     1      in
+rd_en, rd_clear               1      in
+rd_empty                      1      out       As the read side sees it
+rd_data, rd_flags             64, 2  out       Registered, one cycle after ``rd_en``
+============================  =====  ========  =======================================
+
+3.3 segment_parser
+------------------
+
+The parser checks header entry 0 and entries 1 to 27 (2.2), keeps the 108
+segment fields as 7-bit descriptors (kind, k, length - 1) and then asks
+``buffer_control`` for a buffer. Once granted, it hands segments 0 to 107 to
+the lanes in order. A segment goes to the lowest-numbered lane whose input
+queue has room for all of its entries and whose segment queue has a free
+slot. The parser then pushes the segment's entries to that lane, one per
+cycle as the FIFO delivers them. A header error, a truncated page and an
+overlong page are handled as 2.5 states. For a truncated page the parser
+pushes zero entries to complete the open segment and then hands the remaining
+segments out as void segments, which carry no entries.
+
+============================  =====  ========  =======================================
+Port                          Width  Dir       Function
+============================  =====  ========  =======================================
+clk, rst_n, flush, scan_en    1      in
+entry_*                       -      in, out   From ``ingress``
+lane_free[L]                  4      in        Free input queue entries of each lane
+lane_seg_room[L]              1      in        Segment queue of each lane has a slot
+seg_push[L]                   1      out       Hand a segment to lane l
+seg_kind                      2      out       0 raw, 1 Rice, 2 void
+seg_k, seg_len                3, 4   out       Rice parameter, entries (0 for void)
+seg_buf, seg_index            1, 7   out       Buffer and segment index
+entry_push[L]                 1      out       Push one entry into lane l
+lane_entry                    64     out       The entry pushed
+claim_valid, claim_ready      1      out, in   Ask for a buffer
+claim_group, claim_tag        8, 16  out
+claim_buf                     1      in        Buffer granted
+page_flag_valid               1      out       Truncated or overlong page
+page_flag_buf                 1      out
+page_flag_truncated           1      out
+page_flag_overlong            1      out
+header_error                  1      out       Pulse per discarded page
+in_header                     1      out       A header is being read
+============================  =====  ========  =======================================
+
+3.4 decode_lane
+---------------
+
+The lane holds an 8-entry input queue and up to two segment descriptors. Its
+first stage keeps a 128-bit window over the two oldest entries of the current
+segment and a 7-bit bit pointer. In each cycle it counts the leading one bits
+at the pointer (up to 16), forms the code length from ``q``, ``k`` and the
+escape count, adds it to the pointer and shifts the window by an entry when
+the pointer passes 64. This loop is one cycle. The lane counts codes down
+from the segment's code count, so the end of a Rice segment is known without
+decoding padding. The first entry of the next segment is loaded while the
+current one ends, so a segment switch costs no cycle.
+
+A two-entry queue separates the first stage from the second. The second
+stage expands runs and raw cells into a 128-bit assembly register spanning
+the current and the next plane word. A code that completes one word writes
+it out and carries on into the next word in the same cycle. A code that
+completes two or more words (a run over a whole zero word) holds the second
+stage for each further word, and the queue between the stages absorbs single
+stalls.
+
+A raw segment passes its entries out as plane words, one per cycle. A void
+segment writes eight zero words. Every segment writes exactly eight plane
+words, each tagged with its buffer, segment index and word index (0 to 7).
+When the last word of a segment is accepted by the crossbar the lane reports
+the segment done, with its decode error flag.
+
+============================  =====  ========  =======================================
+Port                          Width  Dir       Function
+============================  =====  ========  =======================================
+clk, rst_n, flush, scan_en    1      in
+free                          4      out       Input queue entries not yet reserved
+seg_room                      1      out       Segment queue has a free slot
+seg_push                      1      in        Take a segment (only when there is room)
+seg_kind, seg_k, seg_len      2,3,4  in
+seg_buf, seg_index            1, 7   in
+entry_push, entry_data        1, 64  in        Take one entry of the last segment taken
+word_valid, word_ready        1      out, in   Plane word to the crossbar
+word_data                     64     out
+word_buf, word_seg            1, 7   out
+word_index                    3      out
+done_valid                    1      out       Last word of a segment accepted
+done_buf, done_error          1      out
+============================  =====  ========  =======================================
+
+3.5 write_crossbar
+------------------
+
+A plane word of segment ``s``, word ``w`` is plane word ``i = 8*(s mod 36) +
+w`` of plane ``p = s / 36``. It is stored in bank index ``(i + p) mod 4``,
+which equals ``(w + p) mod 4``, at address ``72*p + (i >> 2)``. The crossbar
+keeps one queue of 4 entries for each bank index, serving both buffers, and
+writes each bank index at most once per cycle from a registered output. Each
+queue takes at most one word per cycle, chosen among the lanes by a rotating
+priority. A lane waits while its queue is full or another lane wins.
+
+============================  =====  ========  =======================================
+Port                          Width  Dir       Function
+============================  =====  ========  =======================================
+clk, rst_n, flush, scan_en    1      in
+lane_word_*[L]                -      in, out   From each lane
+bank_wr_en[4]                 1      out       Write bank index b
+bank_wr_buf[4]                1      out       Buffer of the write
+bank_wr_addr[4]               8      out
+bank_wr_data[4]               64     out
+============================  =====  ========  =======================================
+
+``buffer_control`` counts the writes from ``bank_wr_en`` and ``bank_wr_buf``.
+
+3.6 buffer_control
+------------------
+
+Each buffer of a channel is free, filling, ready or reading. A claim takes a
+free buffer (the one not claimed last when both are free), stores the page's
+group and tag, and requests its LLR set from the mapper. Each bank write of
+the buffer is counted, and at 864 words the buffer becomes ready and its
+descriptor is queued. Decode errors from the lanes and the truncated and
+overlong flags from the parser are kept with the buffer until its descriptor
+is built.
+
+The mapper reports the first read of a ready buffer, which moves it to
+reading, and a release, which frees it. A release of a buffer whose
+descriptor has not yet been accepted takes effect when it is accepted.
+
+On ``flush`` every filling buffer of the channel becomes free and its LLR-set
+request is withdrawn, and ready and reading buffers are kept with their
+descriptors. The unit reports the number of pages dropped: one for each
+filling buffer freed, and one more if the parser was reading a header.
+
+============================  =====  ========  =======================================
+Port                          Width  Dir       Function
+============================  =====  ========  =======================================
+clk, rst_n, flush             1      in
+claim_*                       -      in, out   From the parser
+page_flag_*                   -      in        From the parser
+in_header                     1      in        From the parser
+done_valid[L], done_buf[L]    1      in        From the lanes
+done_error[L]                 1      in
+bank_wr_en[4], bank_wr_buf[4] 1      in        From the crossbar
+set_req_valid, set_req_ready  1      out, in   LLR set request to the mapper
+set_req_buf, set_req_group    1, 8   out
+readable                      2      out       Buffer is ready or reading
+read_start                    2      in        First read of a buffer
+release                       2      in        Release of a buffer
+desc_valid, desc_ready        1      out, in   Descriptor to the mapper's arbiter
+desc_data                     32     out       As the interface specification gives
+page_done                     1      out       Pulse per completed page
+pages_dropped                 2      out       Pages dropped by this flush, in the
+                                               first cycle of ``flush``
+state                         4      out       2 bits per buffer, for status
+============================  =====  ========  =======================================
+
+3.7 bank_ram
+------------
+
+``bank_ram`` wraps ``fakeram_256x64`` with a write port and a read port.
+The crossbar writes only a filling buffer and the mapper reads only a ready
+or reading one, so the two ports never meet in one cycle. Read data is valid
+in the cycle after ``rd_en``.
+
+3.8 llr_mapper
+--------------
+
+The read pipeline is given in the following table. Edge ``t`` ends the cycle
+``c`` in which the request is on the pins.
+
+======  ==================================================================
+Edge    Stage
+======  ==================================================================
+t       Request captured in the input registers at the east edge
+t+1     Readability checked, bank enables and addresses registered near the
+        banks
+t+2     SRAM read (218 ps clock to output in the typical view)
+t+3     Three plane words selected from the 16 banks by rotation and
+        registered in the mapper band
+t+4     Each 3-bit index mapped through the buffer's LLR set into the
+        output register, which drives ``llr_rsp_*`` in cycle c+5
+======  ==================================================================
+
+Plane ``p`` of block ``i`` is read from bank index ``(i + p) mod 4`` at
+address ``72*p + (i >> 2)``. A request is readable when its buffer is ready
+or reading and no earlier request with ``llr_req_last`` for the same buffer
+is still in the pipeline. A request that is not readable reads no bank, is
+answered with a valid all-zero beat and sets the read error status bit. The
+first readable request of a ready buffer reports ``read_start``. A readable
+request with ``llr_req_last`` reports ``release`` as it leaves the t+4
+stage, so the last beat is still mapped with the buffer's own LLR set.
+
+The mapper holds one 32-bit LLR set per buffer. It arbitrates the table
+between LLR-set requests (channel 0 first, then channel 1) and the AHB
+bridge, one access per cycle, with the set requests first. The descriptor
+arbiter serves the two channels in turn and drives ``cw_valid`` and
+``cw_desc`` from registers.
+
+A table access, from an LLR-set request or the bridge, is a one-cycle SRAM
+access. Read data is registered in the cycle after the access, so an LLR set
+is written into its buffer's register two cycles after the request is
+granted, and ``bridge_rsp_valid`` pulses two cycles after ``bridge_valid``
+and ``bridge_ready`` meet, for writes as well as reads.
+
+============================  ======  ========  =======================================
+Port                          Width   Dir       Function
+============================  ======  ========  =======================================
+clk, rst_n, scan_en           1       in
+req_valid, req_chan, req_buf  1       in        From the pins
+req_block                     9       in
+req_last                      1       in
+rsp_valid, rsp_data           1, 256  out       To the pins, from the output register
+bank_rd_en[16]                1       out       Bank ``8*chan + 4*buf + index``
+bank_rd_addr[16]              8       out
+bank_rd_data[16]              64      in
+readable[4]                   1       in        Buffer ``2*chan + buf``
+read_start[4], release_buf[4] 1       out       Pulses to ``buffer_control``
+read_error                    1       out       Pulse per request that was not readable
+set_req_valid[2]              1       in        From each channel's ``buffer_control``
+set_req_ready[2]              1       out       Request granted
+set_req_buf[2], set_req_group 1, 8    in
+table_ce, table_we            1       out       To ``table_ram``
+table_addr, table_wdata       8, 32   out
+table_rdata                   32      in
+bridge_valid, bridge_ready    1       in, out   Table access from ``ahb_regs``
+bridge_write, bridge_addr     1, 8    in
+bridge_wdata                  32      in
+bridge_rsp_valid              1       out       Access done, two cycles after the grant
+bridge_rsp_data               32      out       Read data
+desc_valid[2], desc_ready[2]  1       in, out   From each channel's ``buffer_control``
+desc_data[2]                  32      in
+cw_valid, cw_ready, cw_desc   1,1,32  out, in   To the pins, from registers
+============================  ======  ========  =======================================
+
+3.9 table_ram
+-------------
+
+``table_ram`` wraps ``fakeram7_256x32``. Group ``g`` is at address ``g``.
+
+3.10 ahb_regs
+-------------
+
+The AHB-Lite slave answers register accesses of its own domain without wait
+states and passes table accesses and core registers (4.5 of the interface
+specification) to the core over a four-phase bridge. The bridge's address,
+data and write flag are registers without reset, loaded only while the
+request and the acknowledge are both low, so that an access that the core
+has already sampled completes intact through ``hresetn``. The core side
+ignores requests after a core reset until it has seen the request low. The
+hclk side keeps a synchronized copy of the core reset state. An access is
+answered with ERROR when the core is in reset as it starts, or enters reset
+before the access completes.
+
+Core-side status bits are set by events and cleared by writing ones through
+the bridge. Each status bit crosses to ``hclk`` through a ``sync_cell``, and
+``irq`` is a register of the status bits masked by the enable register.
+
+============================  ======  ========  =======================================
+Port                          Width   Dir       Function
+============================  ======  ========  =======================================
+hclk, hrst_n                  1       in        AHB clock and synchronized reset
+hsel, haddr, htrans           1,12,2  in
+hwrite, hsize, hwdata         1,3,32  in
+hready                        1       in
+hreadyout, hresp, hrdata      1,1,32  out
+irq                           1       out       Register
+clk, rst_n, scan_en           1       in        Core clock and synchronized reset
+bridge_*                      -       out, in   Table access to ``llr_mapper``
+page_done[2]                  1       in        Pulse per completed page
+pages_dropped[2]              2       in        Pages dropped by a flush
+header_error[2]               1       in        Pulse per discarded page
+read_error                    1       in        Pulse per unreadable request
+buffer_state[2]               4       in        From each ``buffer_control``
+============================  ======  ========  =======================================
+
+3.11 Wrappers
+-------------
+
+The wrappers hold the only kit cells in the RTL and the only logic that
+synthesis must not restructure. They are listed in the following table.
+
+============  ========================================================================
+Wrapper       Content
+============  ========================================================================
+clock_gate    ``ICGx1_ASAP7_75t_R`` (``ENA`` enable, ``SE`` tied to ``scan_en``)
+clock_mux     ``AO22x2_ASAP7_75t_R`` and an inverter: ``scan_clk`` when ``test_mode``
+sync_cell     Two flops, the first fed only by the foreign signal
+reset_sync    Two ``DFFASRHQNx1_ASAP7_75t_R`` that clear asynchronously and release
+              on the clock, then two ordinary flops that make assertion synchronous
+============  ========================================================================
+
+4 Clocks, modes and resets
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are listed in the following table. SDC clock names equal their
+port names.
+
+============  ========  ===========================================================
+Clock         Period    Reaches
+============  ========  ===========================================================
+core_clk      1.000 ns  Core flops, 16 banks, the table, both FIFO read ports
+ch0_rclk      1.250 ns  Channel 0 write side and its FIFO write port
+ch1_rclk      1.250 ns  Channel 1 write side and its FIFO write port
+hclk          2.500 ns  AHB slave
+scan_clk      10.00 ns  All four trees through ``clock_mux``, in shift mode only
+============  ========  ===========================================================
+
+The channel clocks and ``hclk`` are asynchronous to ``core_clk`` and to each
+other. Every signal that crosses between them goes through a ``sync_cell``,
+either as a Gray pointer, as one bit of a handshake, or as a status level. The
+data that such a signal qualifies (FIFO entries, bridge address and data) is
+held stable until the synchronized signal has been seen.
+
+4.2 Modes
+---------
+
+The modes are ``func`` and ``shift``. ``test_mode`` selects ``scan_clk`` at
+each clock root and holds every reset inactive. ``scan_en`` selects the scan
+path of every flop and forces every clock gate on. In ``func`` both are 0,
+and in ``shift`` both are 1.
+
+4.3 Resets
+----------
+
+Each clock domain has its own active-low reset input. ``reset_sync``
+asserts its first two stages asynchronously and releases them on the clock.
+Two further flops of the same domain retime both edges, so every flop behind
+them sees assertion and release on a clock edge and STA times both. The
+reset of a domain therefore takes effect two to three cycles after the pin
+falls and ends four cycles after it rises. No ASAP7 scan flop has an
+asynchronous reset, so the PHY and the controller must run their clocks for
+at least 8 cycles while the reset is asserted.
+
+What a reset of one domain alone does is given in the following table.
+
+==============  =====================================================================
+Reset           Effect
+==============  =====================================================================
+chN_rst_n       Resets channel N's write side and raises its almost-full. After
+                release the write side runs the flush handshake (4.4), which
+                clears the core side of the channel: FIFO read pointer, parser,
+                lanes, crossbar queues, and every filling buffer of the channel,
+                each counted as a dropped page with the status bit and
+                interrupt. Ready and reading buffers, their descriptors and the
+                other channel are not affected.
+core_rst_n      Resets all core logic: every buffer becomes free, all counters
+                and status bits clear, and the read and descriptor ports accept
+                nothing. Both channels' write sides are asked to flush over the
+                handshake. AHB accesses to the table and core registers return
+                ERROR while the core is in reset.
+hresetn         Resets the AHB slave and the enable register. A bridge access
+                that the core has already sampled completes with its own address
+                and data, and the handshake returns to idle from either side.
+==============  =====================================================================
+
+4.4 Flush handshake
+-------------------
+
+The flush handshake runs between a channel's write side and the core side
+with three synchronized signals. ``req`` goes from the write side to the
+core, ``ack`` and ``cmd`` from the core to the write side.
+
+The write side has the states run, request, close and discard. Reset puts it
+in request, and in run a synchronized ``cmd`` also moves it to request. In
+request it drives ``req`` high, drops words and holds almost-full high. When
+it sees ``ack`` high it clears its write pointer, word pair and flags, and
+moves to close with ``req`` low. In close it waits for ``ack`` low and then
+moves to discard. Almost-full falls in discard, where words are dropped
+until the first word with ``chN_sop``, which is accepted and returns the
+write side to run.
+
+The core side has the states run, acknowledge and primed. In run a
+synchronized ``req`` clears the channel and moves it to acknowledge, where
+``ack`` is high and ``flush`` holds the channel clear. When ``req`` falls it
+returns to run. A core reset puts it in primed, with ``cmd`` high and the
+channel held clear, until it sees ``req`` high, which moves it to
+acknowledge.
+
+The write pointer is cleared one write-side cycle before ``req`` falls, and
+both cross through two synchronizer stages. The core side therefore sees the
+cleared pointer before it sees ``req`` low and leaves the channel clear.
+
+5 Sizes and margins
+===================
+
+5.1 Throughput
+--------------
+
+A channel delivers 25.6 Gb/s, which is 0.4 entries per core cycle. Each lane
+retires one code per cycle, so ``LANES`` lanes keep pace while codes average
+``b = 25.6/LANES`` bits. A page with ``D`` data entries takes
+``2.5 * (28 + D)`` core cycles to arrive. Its code bits are the data bits
+less the code counts (10 bits a segment) and the padding (32 bits a segment
+on average), so the lanes need ``(64*D - 108*42) / 25.6 = 2.5*D - 177``
+cycles. The margin per page is therefore 70 cycles of header and 177 cycles
+of counts and padding, less the cycles lost to codes that complete two words.
+The reference model computes it for the workload (section 10).
+
+The FIFO read side moves 64 bits per cycle, 2.5 times the input rate. The
+parser pushes a whole segment into any lane with room, so one slow segment
+stalls only its own lane.
+
+5.2 FIFO and almost-full
+------------------------
+
+The FIFO holds 64 entries (128 words). Almost-full rises at 56 entries,
+which leaves 16 words of headroom against these words that can still
+arrive.
+
+======================================================  =========
+Source                                                  Words
+======================================================  =========
+PHY allowance after almost-full rises                   8
+Almost-full register                                    1
+Pin capture and word pair registers                     2
+Level counted from the registered write pointer         1
+Total                                                   12
+======================================================  =========
+
+The read pointer reaches the write side two cycles late, which only makes the
+level look higher.
+
+5.3 Buffers and banks
+---------------------
+
+A page fills 864 plane words (3 planes of 288). Each buffer is four banks of
+256 x 64, of which 216 addresses are used. The crossbar moves at most 4
+words per cycle per channel against an average of 0.55 at the full input
+rate.
+
+5.4 Lanes
+---------
+
+``LANES`` is the parameter of the top level, 3 to 6, set once at the first
+synthesis to the value whose synthesized cell count, buffers and ties aside,
+comes nearest 50,000. The counts are recorded by unit in ``runs/``.
+
+5.5 Hold budget
+---------------
+
+Hold buffers must stay under 10% of the standard-cell area. The planned
+share by cause is given in the following table, for a standard-cell area of
+about 6,700 um2.
+
+============================================  =========  ==========
+Cause                                         Endpoints  Area (um2)
+============================================  =========  ==========
+West inputs, 60 ps minimum against insertion  70         30
+SRAM input pins at FF, 50 ps hold             1,300      160
+Scan shift hops                               12,500     250
+Functional short paths                        -          100
+Total                                         -          540
+============================================  =========  ==========
+
+5.6 IR budget
+-------------
+
+Static drop is held to 2% of the supply per rail at the typical corner. The
+workload's power is taken with 2.5 mW per bank, 1.5 mW per FIFO and 1.0 mW
+for the table added. The planned total is about 90 mW, of which 44 mW is in
+the macros. The drop is judged with the controller's feed points on the M9
+straps, one for each rail every 50 um.
+
+6 Floorplan
+===========
+
+The outline is a rectangle whose east and west edges are 1.5 times the north
+and south edges. The core is sized so that standard cells and macros fill 46%
+of it after synthesis, because the crossbars are wire-bound.
+
+The block is split at its horizontal midline. Channel 0 fills the south half
+and channel 1 the north half as its mirror image. In each half the FIFO macro
+sits within 20 um of its PHY pins on the west edge, and the parser, lanes and
+crossbar fill the west 70 um. The channel's eight banks form the east part of
+the half as two column pairs of two rows. Each pair holds the same bank index
+of both buffers, and its two banks face each other across a 10 um channel
+that holds that index's bank queue and address registers. The mapper
+occupies a band across the east part of the midline, with all 16 banks within
+90 um of it, and drives the east pins at the band. The table sits at the west
+end of the mapper band, and the AHB slave under the north edge.
+
+Macros are placed by script from this data flow, flush with row edges and on
+the manufacturing grid. The channels between them carry soft placement
+blockages up to their mouths.
+
+Signals route on M1 to M7. One third of M7's tracks over the block belong to
+the controller, as three corridors each one ninth of the block's width, at
+even spacing and full height. The flow blocks them for its own wires and
+vias. M8 and M9 carry power only.
+
+7 Power grid
+============
+
+Rails run on M1 and M2, straps on M5 and M6, and the top grid on M8 and M9,
+with vias to M8 placed outside the M7 corridors. The supply pins are the M9
+straps.
+
+8 Clock tree and timing
+=======================
+
+Setup is met at SS (0.63 V, 100 C) with 5% OCV on cells and nets and 10% on
+the SRAM macros, which have a typical view only. Hold is met at SS, TT and FF
+in both modes. Setup uncertainty is 3% of each period and hold uncertainty
+10 ps. Flops and clock buffers are LVT or RVT, and SLVT is kept to 28% of
+cells or fewer.
+
+Each functional tree has at most 80 ps of skew and 350 ps of insertion at its
+registers, at every corner. The farthest ``core_clk`` sinks are about 290 um
+from the root, so its tree is built as a trunk on M6 with a non-default rule
+along the midline. The SRAM clock pins are taken off the macro tree and
+joined to the register tree. The bank clocks are planned to arrive about
+40 ps before the registers that launch into them at SS (about 22 ps at FF).
+The hold budget does not rely on that offset. Capture flops of the west
+inputs sit within 15 um of their pins on a short branch of their tree.
+
+9 Scan
+======
+
+The design is full scan with 16 chains whose lengths differ by at most 5%,
+ordered by placement and clock-tree leaf. Each hop from one tree to another
+gets a lockup latch (``DLLx1``). The only non-scan flops are the first two
+stages of each reset synchronizer. No chain ends on the first stage of a
+synchronizer. The scan ports are declared in the RTL with ``scan_out`` tied
+low there, and the flow stitches the chains.
+
+The tester timing of the scan ports is given in the following table, against
+``scan_clk`` at 100 MHz.
+
+==============  ==========  ==========  ============================================
+Port            Min (ns)    Max (ns)    Note
+==============  ==========  ==========  ============================================
+scan_in         0.5         4.0         Input delay
+scan_out        0.0         4.0         Output delay
+scan_en         -           -           Static 1 in shift
+test_mode       -           -           Static 1 in shift
+==============  ==========  ==========  ============================================
+
+10 Verification
+===============
+
+The reference model in ``model/`` implements the page format, the lane
+decoder, the buffer layout and the LLR mapping from this document. It writes
+the test pages and expected beats into ``tests/cases/`` and computes the
+workload's average code length and throughput margin. The self-checking
+top-level testbench in ``tb/`` reads them.
