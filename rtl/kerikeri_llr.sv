@@ -362,7 +362,7 @@ module kerikeri_llr #(
     for (genvar bank = 0; bank < 8; bank++) begin : g_bank
       bank_ram u_bank (
         .clk     (clk),
-        .wr_en   (bank_wr_en[bank % 4] && bank_wr_buf[bank % 4] == bank / 4),
+        .wr_en   (bank_wr_en[bank % 4] && bank_wr_buf[bank % 4] == 1'(bank / 4)),
         .wr_addr (bank_wr_addr[bank % 4]),
         .wr_data (bank_wr_data[bank % 4]),
         .rd_en   (bank_rd_en[8*ch + bank]),
