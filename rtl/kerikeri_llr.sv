@@ -3,7 +3,7 @@
 // ====================================================================
 
 module kerikeri_llr #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // West, channel 0
   input  logic         ch0_rclk,
