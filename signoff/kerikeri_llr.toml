@@ -25,6 +25,28 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+# Drivers and loads of the controller top, as the interface
+# specification gives them
+[[timing.port]]
+name   = ["core_clk", "ch0_rclk", "ch1_rclk", "hclk", "scan_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Tester timing of the scan ports
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.5, 4.0]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 

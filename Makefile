@@ -1,0 +1,135 @@
+# ====================================================================
+# Makefile   Kerikeri-LLR flow from RTL to placed database
+# ====================================================================
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+
+include flow/config.mk
+
+BUILD     ?= build/flow
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+NETLIST      := $(BUILD)/synth/$(TOP).v
+SCAN_DB      := $(BUILD)/scan/$(TOP).odb
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+PLACE_DB     := $(BUILD)/place/$(TOP).odb
+
+OPENROAD  := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS     := yosys
+
+# Settings reach the Tcl scripts as environment variables
+FLOORPLAN_SETTINGS := CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE \
+                      BANK_CHANNEL MAPPER_BAND FIFO_GAP TABLE_GAP CHANNEL_DENSITY \
+                      PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_DEPTH WEST_PIN_PITCH \
+                      EAST_PIN_PITCH NORTH_PIN_PITCH SOUTH_PIN_PITCH M7_STRAP_PITCH \
+                      TOP_STRAP_PITCH CORRIDOR_COUNT MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS     := SDC PLACE_DENSITY PLACE_CORNERS
+
+export FLOW_HOME PLATFORM_DIR TOP TOP_PARAMS THREADS BUILD CLOCK_PERIOD_PS ABC_DELAY_PS \
+       TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SITE LIBS_SS LIBS_TT LIBS_FF \
+       SYNTH_UNITS SYNTH_COMB_LIBS SYNTH_DFF_LIB DONT_USE_CELLS \
+       TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS \
+       SCAN_ENABLE_PORT SCAN_TIE_GROUP $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS)
+export RTL_FILES
+
+.DELETE_ON_ERROR:
+.PHONY: all ci synth scan floorplan place check_floorplan signoff-early bench clean-flow FORCE
+
+all: place check_floorplan signoff-early
+
+# Continuous integration: sources and bench, then the flow through
+# placement with its own floorplan check and the early sign-off
+ci: bench all
+
+synth:     $(NETLIST)
+scan:      $(SCAN_DB)
+floorplan: $(FLOORPLAN_DB)
+place:     $(PLACE_DB)
+
+# ------------------------------------------------------------------
+# Stamps
+# ------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs or settings changes, never
+# for a date alone. The stamp is rewritten only when its content moves.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Runs one tool with its log and elapsed time in the stage folder
+define run
+	@echo "$(@D): running $(2)"
+	@start=$$(date +%s); \
+	if ! $(1) > $(@D)/$(2).log 2>&1; then tail -30 $(@D)/$(2).log; exit 1; fi; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" > $(@D)/$(2).time; cat $(@D)/$(2).time
+endef
+
+TOOLS := $(shell yosys -V) openroad $(shell openroad -version 2>/dev/null)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/lib/count_cells.tcl,\
+	  $(TOOLS) $(TOP_PARAMS) $(CLOCK_PERIOD_PS) $(ABC_DELAY_PS) $(SYNTH_UNITS) $(SYNTH_COMB_LIBS) $(SYNTH_DFF_LIB) \
+	  $(DONT_USE_CELLS) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT) $(MIN_BUF_CELL_AND_PORTS))
+
+$(NETLIST): $(BUILD)/synth/inputs.sha256
+	$(call run,env STAGE_DIR=$(@D) SYNTH_KIT_LIBS="$(LIBS_SS)" $(YOSYS) -c flow/synth.tcl,synth)
+
+# ------------------------------------------------------------------
+# Scan flop swap
+# ------------------------------------------------------------------
+
+$(BUILD)/scan/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/scan.tcl flow/lib/common.tcl,\
+	  $(TOOLS) $(SCAN_ENABLE_PORT) $(SCAN_TIE_GROUP) $(TIELO_CELL_AND_PORT))
+
+$(SCAN_DB): $(BUILD)/scan/inputs.sha256
+	$(call run,$(OPENROAD) flow/scan.tcl,scan)
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/lib/common.tcl
+
+$(BUILD)/floorplan/inputs.sha256: $(SCAN_DB) FORCE
+	$(call stamp,$(SCAN_DB) $(FLOORPLAN_SCRIPTS),\
+	  $(TOOLS) $(foreach setting,$(FLOORPLAN_SETTINGS),$(setting)=$($(setting))))
+
+$(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
+	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+# ------------------------------------------------------------------
+# Global placement and repair
+# ------------------------------------------------------------------
+
+$(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(SDC) flow/place.tcl flow/lib/common.tcl,\
+	  $(TOOLS) $(foreach setting,$(PLACE_SETTINGS),$(setting)=$($(setting))))
+
+$(PLACE_DB): $(BUILD)/place/inputs.sha256
+	$(call run,$(OPENROAD) flow/place.tcl,place)
+
+# ------------------------------------------------------------------
+# Checks on the placed database
+# ------------------------------------------------------------------
+
+check_floorplan: $(PLACE_DB)
+	@env CHECK_DB=$(PLACE_DB) $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|info|check_floorplan)' $(BUILD)/place/check_floorplan.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(BUILD)/place/check_floorplan.log; fi; exit $$status
+
+signoff-early: $(PLACE_DB)
+	signoff run signoff/$(TOP).toml --early $(PLACE_DB) --out build/signoff-early
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,89 @@
+# ====================================================================
+# shift.sdc   scan shift mode constraints, in ps and fF
+# ====================================================================
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+
+# Shift mode: every clock_mux selects scan_clk, every reset_sync is
+# held released, every flop takes its scan input and every clock gate
+# is forced on.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+# The tester clock reaches all four trees through their clock_mux
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold   10.0 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros have a typical view only
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# ------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------
+
+set clock_ports [get_ports {scan_clk core_clk ch0_rclk ch1_rclk hclk}]
+set data_ports  [get_ports {scan_in[*]
+                            ch0_rst_n ch0_valid ch0_sop ch0_eop ch0_data[*]
+                            ch1_rst_n ch1_valid ch1_sop ch1_eop ch1_data[*]
+                            core_rst_n llr_req_* cw_ready
+                            hresetn hsel haddr[*] htrans[*] hwrite hsize[*]
+                            hburst[*] hprot[*] hwdata[*] hready}]
+
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_ports
+set_load 10 [all_outputs]
+
+# ------------------------------------------------------------------
+# Scan ports on scan_clk
+# ------------------------------------------------------------------
+
+set_input_delay  -clock scan_clk -max 4000 [get_ports {scan_in[*]}]
+set_input_delay  -clock scan_clk -min  500 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 4000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min    0 [get_ports {scan_out[*]}]
+
+# ------------------------------------------------------------------
+# Functional ports on scan_clk
+# ------------------------------------------------------------------
+
+# The tester drives and strobes the functional pins with the scan
+# ports' timing. In shift they reach only the data inputs of scan
+# flops and the deselected side of each clock_mux.
+set functional_inputs [get_ports {core_clk ch0_rclk ch1_rclk hclk
+                                  ch0_rst_n ch0_valid ch0_sop ch0_eop ch0_data[*]
+                                  ch1_rst_n ch1_valid ch1_sop ch1_eop ch1_data[*]
+                                  core_rst_n llr_req_* cw_ready
+                                  hresetn hsel haddr[*] htrans[*] hwrite hsize[*]
+                                  hburst[*] hprot[*] hwdata[*] hready}]
+set functional_outputs [get_ports {ch0_almost_full ch1_almost_full
+                                   llr_rsp_* cw_valid cw_desc[*]
+                                   hreadyout hresp hrdata[*] irq}]
+
+set_input_delay  -clock scan_clk -max 4000 $functional_inputs
+set_input_delay  -clock scan_clk -min  500 $functional_inputs
+set_output_delay -clock scan_clk -max 4000 $functional_outputs
+set_output_delay -clock scan_clk -min    0 $functional_outputs

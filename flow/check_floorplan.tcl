@@ -1,0 +1,349 @@
+# ====================================================================
+# check_floorplan.tcl   placed design against the floorplan targets
+# ====================================================================
+
+source [file join [file dirname [info script]] lib common.tcl]
+
+# Cell and macro area as synthesis and the scan swap left them, before
+# taps and repair buffers
+set scan_db [odb::dbDatabase_create]
+odb::read_db $scan_db [file join [stage_dir scan] $top.odb]
+set synth_area 0.0
+foreach inst [[[$scan_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight]}]
+}
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set synth_area [expr {$synth_area / $dbu / $dbu}]
+
+set failures 0
+proc check {name passed detail} {
+  puts [format "%-5s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+set die     [$block getDieArea]
+set core    [$block getCoreArea]
+set width   [um [$die dx]]
+set height  [um [$die dy]]
+set midline [expr {$height / 2.0}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# Macros by their RTL path
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [string map {\\ {}} [$inst getName]] $inst
+  }
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# ------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------
+
+check outline_aspect [expr {abs($height / $width - $::env(ASPECT_RATIO)) < 0.001}] \
+  [format "die %.3f x %.3f um, east and west edges %.4f times the others" $width $height [expr {$height / $width}]]
+
+set sized [expr {100.0 * $synth_area / $core_area}]
+check sized_utilization [expr {$sized <= $::env(CORE_UTILIZATION) && $sized > $::env(CORE_UTILIZATION) - 1.0}] \
+  [format "%.2f%% of a %.0f um2 core from the scan netlist's cells and macros, target %s%%" \
+    $sized $core_area $::env(CORE_UTILIZATION)]
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "info  placed_utilization     %.2f%% with taps and repair buffers" [expr {100.0 * $placed_area / $core_area}]]
+
+# ------------------------------------------------------------------
+# Macro keep-outs
+# ------------------------------------------------------------------
+
+set halo $::env(MACRO_HALO)
+set intruders {}
+set outside {}
+foreach path [dict keys $macros] {
+  lassign [box_of [dict get $macros $path]] x0 y0 x1 y1
+  if {$x0 < [um [$core xMin]] || $y0 < [um [$core yMin]] || $x1 > [um [$core xMax]] || $y1 > [um [$core yMax]]} {
+    lappend outside $path
+  }
+  set keepout [odb::Rect]
+  $keepout init [expr {round(($x0 - $halo) * $dbu) + 1}] [expr {round(($y0 - $halo) * $dbu) + 1}] \
+                [expr {round(($x1 + $halo) * $dbu) - 1}] [expr {round(($y1 + $halo) * $dbu) - 1}]
+  dict set keepouts $path $keepout
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict for {path keepout} $keepouts {
+    if {[$box xMin] < [$keepout xMax] && [$keepout xMin] < [$box xMax] &&
+        [$box yMin] < [$keepout yMax] && [$keepout yMin] < [$box yMax]} {
+      lappend intruders "[$inst getName] near $path"
+    }
+  }
+}
+check macros_in_core [expr {[llength $outside] == 0}] "[dict size $macros] macros, outside: [llength $outside] $outside"
+check macro_keepouts [expr {[llength $intruders] == 0}] \
+  "no cell within $halo um of a macro; [llength $intruders] found [lrange $intruders 0 4]"
+
+# ------------------------------------------------------------------
+# Macro arrangement and orientation
+# ------------------------------------------------------------------
+
+# Side of the macro that carries its signal pins
+proc pin_side {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr count
+  }
+  lassign [box_of $inst] x0 y0 x1 y1
+  return [expr {$sum / $count / $::dbu < ($x0 + $x1) / 2.0 ? "west" : "east"}]
+}
+
+set facing {}
+set far {}
+set mirror {}
+foreach channel {0 1} {
+  foreach index {0 1 2 3} {
+    set west [dict get $macros "g_channel\[$channel\].g_bank\[$index\].u_bank.u_ram"]
+    set east [dict get $macros "g_channel\[$channel\].g_bank\[[expr {$index + 4}]\].u_bank.u_ram"]
+    lassign [box_of $west] wx0 wy0 wx1 wy1
+    lassign [box_of $east] ex0 ey0 ex1 ey1
+    set gap [expr {$ex0 - $wx1}]
+    if {[pin_side $west] ne "east" || [pin_side $east] ne "west" || abs($wy0 - $ey0) > 0.001 ||
+        abs($gap - $::env(BANK_CHANNEL)) > 0.06} {
+      lappend facing "channel $channel index $index"
+    }
+    foreach box [list [box_of $west] [box_of $east]] {
+      set distance [expr {abs(([lindex $box 1] + [lindex $box 3]) / 2.0 - $midline)}]
+      if {$distance > 90.0 || ($channel == 0) != ([lindex $box 3] <= $midline)} {
+        lappend far [format "channel %d index %d at %.1f um" $channel $index $distance]
+      }
+    }
+    foreach buffer {0 1} {
+      set bank [expr {4 * $buffer + $index}]
+      lassign [box_of [dict get $macros "g_channel\[0\].g_bank\[$bank\].u_bank.u_ram"]] ax0 ay0 ax1 ay1
+      lassign [box_of [dict get $macros "g_channel\[1\].g_bank\[$bank\].u_bank.u_ram"]] bx0 by0 bx1 by1
+      if {abs($ax0 - $bx0) > 0.001 || abs(($ay0 + $by1) - 2 * $midline) > 0.28} {
+        lappend mirror "bank $bank"
+      }
+    }
+  }
+}
+check bank_pairs [expr {[llength $facing] == 0}] \
+  "each index's two banks face each other across $::env(BANK_CHANNEL) um; misses: $facing"
+check banks_near_band [expr {[llength $far] == 0}] \
+  "all 16 bank centres within 90 um of the midline, channel 0 south; misses: $far"
+check channel_mirror [expr {[llength $mirror] == 0}] \
+  "channel 1 banks mirror channel 0 about the midline; misses: $mirror"
+
+set fifo_misses {}
+foreach channel {0 1} {
+  set fifo [dict get $macros "g_channel\[$channel\].u_ingress.u_fifo.u_ram"]
+  lassign [box_of $fifo] fx0 fy0 fx1 fy1
+  if {[pin_side $fifo] ne "west" || ($channel == 0) != ($fy1 <= $midline)} {
+    lappend fifo_misses "channel $channel"
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match "ch${channel}_*" [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set py [um [$box yMin]]
+    set dx [expr {$fx0 - [um [$box xMax]]}]
+    set dy [expr {$py < $fy0 ? $fy0 - $py : ($py > $fy1 ? $py - $fy1 : 0)}]
+    if {hypot($dx, $dy) > 20.0} {
+      lappend fifo_misses "[$bterm getName] [format %.1f [expr {hypot($dx, $dy)}]] um"
+    }
+  }
+}
+check fifos [expr {[llength $fifo_misses] == 0}] \
+  "each FIFO in its half, pins facing west, within 20 um of its PHY pins; misses: [lrange $fifo_misses 0 4]"
+
+set table [dict get $macros "u_table.u_ram"]
+lassign [box_of $table] tx0 ty0 tx1 ty1
+set bank_west [lindex [box_of [dict get $macros "g_channel\[0\].g_bank\[0\].u_bank.u_ram"]] 0]
+check table [expr {[pin_side $table] eq "east" && $ty0 < $midline && $ty1 > $midline && $tx1 < $bank_west}] \
+  [format "table across the midline at x %.1f to %.1f um, pins east, west of the banks at %.1f um" $tx0 $tx1 $bank_west]
+
+# ------------------------------------------------------------------
+# Pin sides
+# ------------------------------------------------------------------
+
+proc side_of {bterm} {
+  set box [$bterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set distances [dict create west $x east [expr {$::width - $x}] south $y north [expr {$::height - $y}]]
+  set side west
+  dict for {name distance} $distances {
+    if {$distance < [dict get $distances $side]} {
+      set side $name
+    }
+  }
+  return [list $side $x $y]
+}
+
+set pin_misses {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  lassign [side_of $bterm] side x y
+  switch -glob $name {
+    ch0_*                                  { set wanted west; set ok [expr {$y < $midline}] }
+    ch1_*                                  { set wanted west; set ok [expr {$y > $midline}] }
+    core_clk                               { set wanted east; set ok [expr {abs($y - $midline) < 0.2}] }
+    llr_* - cw_* - core_rst_n              { set wanted east; set ok [expr {abs($y - $midline) < $::env(MAPPER_BAND) * 2}] }
+    h* - irq                               { set wanted north; set ok 1 }
+    scan_* - test_mode                     { set wanted south; set ok 1 }
+    default                                { set wanted none; set ok 0 }
+  }
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  if {$side ne $wanted || !$ok || [$layer getRoutingLevel] > [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend pin_misses "$name on $side"
+  }
+}
+check pin_sides [expr {[llength $pin_misses] == 0}] \
+  "west channel ports by half, east ports at the midline, AHB north, test south; misses: [lrange $pin_misses 0 4]"
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+
+set top_signal [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set high_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+      lappend high_wires [$net getName]
+      break
+    }
+  }
+}
+set supply_pins {}
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend supply_pins [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+check routing_layers [expr {$::env(MAX_ROUTING_LAYER) eq "M7" && [llength $high_wires] == 0 &&
+                            [llength [lsort -unique $supply_pins]] == 1 && [lindex $supply_pins 0] eq "M9"}] \
+  "signals up to $::env(MAX_ROUTING_LAYER), none above: [llength $high_wires]; supply pins on [lsort -unique $supply_pins]"
+
+# ------------------------------------------------------------------
+# M7 corridors
+# ------------------------------------------------------------------
+
+# The corridors are found from the M7 obstructions
+set corridors {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend corridors [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+set corridors [lsort -real -index 0 $corridors]
+set shape_ok [expr {[llength $corridors] == 3}]
+set edges {0.0}
+foreach corridor $corridors {
+  lassign $corridor x0 y0 x1 y1
+  if {abs(($x1 - $x0) - $width / 9.0) > 0.002 || $y0 > 0 || $y1 < $height} {
+    set shape_ok 0
+  }
+  lappend edges $x0 $x1
+}
+lappend edges $width
+set gaps [lmap {from until} $edges {expr {$until - $from}}]
+set even [expr {[llength $gaps] == 4 && [tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps] < 0.004}]
+
+foreach layer_name {V6 V7} {
+  set blocked($layer_name) 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer_name} {
+      incr blocked($layer_name)
+    }
+  }
+}
+
+# No supply wire on M7, nor a via to or from M7, inside a corridor
+set intrusions {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        set touches [expr {"M7" in $layers}]
+      } else {
+        set touches [expr {[[$box getTechLayer] getName] eq "M7"}]
+      }
+      if {!$touches} continue
+      foreach corridor $corridors {
+        lassign $corridor x0 y0 x1 y1
+        if {[um [$box xMax]] > $x0 && [um [$box xMin]] < $x1} {
+          lappend intrusions "[$net getName] at [format %.3f [um [$box xMin]]]"
+        }
+      }
+    }
+  }
+}
+
+# Nor any signal wire once the design is routed
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  foreach shape [[$net getWire] getShapes] {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set touches [expr {$via ne "NULL" && "M7" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+    } else {
+      set touches [expr {[[$shape getTechLayer] getName] eq "M7"}]
+    }
+    if {!$touches} continue
+    foreach corridor $corridors {
+      lassign $corridor x0 y0 x1 y1
+      if {[um [$shape xMax]] > $x0 && [um [$shape xMin]] < $x1} {
+        lappend intrusions "[$net getName] at [format %.3f [um [$shape xMin]]]"
+      }
+    }
+  }
+}
+check m7_corridors [expr {$shape_ok && $even && $blocked(V6) == 3 && $blocked(V7) == 3 && [llength $intrusions] == 0}] \
+  [format "%d corridors of %.3f um, gaps %s um, V6 and V7 blocked %d and %d, intrusions %d" \
+    [llength $corridors] [expr {$width / 9.0}] [lmap gap $gaps {format %.3f $gap}] \
+    $blocked(V6) $blocked(V7) [llength $intrusions]]
+
+puts "check_floorplan: [expr {$failures ? "FAIL, $failures checks missed" : "PASS"}]"
+if {$failures} {
+  exit 1
+}

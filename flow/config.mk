@@ -1,0 +1,113 @@
+# ====================================================================
+# config.mk   flow settings by stage
+# ====================================================================
+
+# ------------------------------------------------------------------
+# Design and platform
+# ------------------------------------------------------------------
+
+DESIGN_JSON  ?= design.json
+TOP          := kerikeri_llr
+TOP_PARAMS   ?=
+THREADS      ?= 8
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# Flavour tags as the kit's file names spell them
+VT_FLAVOURS  := LVT RVT SLVT
+
+# Liberty of one corner for the listed flavours: $(call cell_libs,SS,LVT RVT)
+cell_libs = $(foreach vt,$(2),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+MACROS       := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS   := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SITE         := asap7sc7p5t
+
+LIBS_SS      := $(call cell_libs,SS,$(VT_FLAVOURS))
+LIBS_TT      := $(call cell_libs,TT,$(VT_FLAVOURS))
+LIBS_FF      := $(call cell_libs,FF,$(VT_FLAVOURS))
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+CLOCK_PERIOD_PS        := 1000
+ABC_DELAY_PS           := 600
+
+SYNTH_UNITS            := ingress fifo_ram segment_parser decode_lane \
+                          write_crossbar buffer_control bank_ram llr_mapper \
+                          table_ram ahb_regs
+SYNTH_COMB_LIBS        := $(foreach lib,$(LIBS_SS),$(if $(findstring _SEQ_,$(lib)),,$(lib)))
+SYNTH_DFF_LIB          := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# DFFHQx4 and the flops without a scan twin stay out of mapping, so that
+# every register becomes a DFFHQN that the scan stage swaps for SDFH.
+DONT_USE_CELLS         := *x1p*_ASAP7* *xp*_ASAP7* AND5* OR5* SDF* ICG* \
+                          DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*
+
+TIEHI_CELL_AND_PORT    := TIEHIx1_ASAP7_75t_L H
+TIELO_CELL_AND_PORT    := TIELOx1_ASAP7_75t_L L
+MIN_BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_L A Y
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+SCAN_ENABLE_PORT       := scan_en
+SCAN_TIE_GROUP         := 16
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+CORE_UTILIZATION       := 46
+ASPECT_RATIO           := 1.5
+CORE_MARGIN            := 2.16
+MACRO_HALO             := 2.16
+TAP_CELL               := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE           := 25
+
+# Macro arrangement, in um: channel between the banks of a pair, band
+# for the mapper at the midline, FIFO offset from the west core edge
+# for the capture flops, gap between the table and the banks
+BANK_CHANNEL           := 10.0
+MAPPER_BAND            := 20.0
+FIFO_GAP               := 8.64
+TABLE_GAP              := 4.32
+CHANNEL_DENSITY        := 40
+
+# Pins: depth into the die, and pitch along each edge in um
+PIN_LAYER_HORIZONTAL   := M4
+PIN_LAYER_VERTICAL     := M5
+PIN_DEPTH              := 0.192
+WEST_PIN_PITCH         := 0.48
+EAST_PIN_PITCH         := 0.192
+NORTH_PIN_PITCH        := 0.192
+SOUTH_PIN_PITCH        := 0.48
+
+# Power grid pitches above M6, and the corridors kept free on M7
+M7_STRAP_PITCH         := 10.8
+TOP_STRAP_PITCH        := 21.6
+CORRIDOR_COUNT         := 3
+MIN_ROUTING_LAYER      := M2
+MIN_CLOCK_LAYER        := M4
+MAX_ROUTING_LAYER      := M7
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+SDC                    := constraints/func.sdc
+PLACE_DENSITY          := 0.60
+PLACE_CORNERS          := SS
