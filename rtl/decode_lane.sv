@@ -285,8 +285,9 @@ module decode_lane (
   assign take_next = !active_valid || stopped || end_void || end_error
                      || active_started && count_one && (decode_rice || decode_raw);
 
-  // The code queue is judged from registers only. A stall of stage 2
-  // therefore costs stage 1 a cycle, and keeps stage 2 off the loop.
+  // The code queue is judged from registers only, which keeps stage 2
+  // off the loop. Stage 1 then waits a cycle after each stage 2 stall,
+  // while stage 2 still has a code in hand, so no cycle is lost.
   assign op_room        = !tail_valid;
   assign act            = decode_rice || decode_raw || end_void || end_error;
   assign go             = act && op_room;
@@ -315,7 +316,11 @@ module decode_lane (
   assign moved_count     = 4'(staged_ready[0]) + 4'(staged_ready[1]);
   assign next_total      = next_arrived + 4'(arrive_next);
   assign next_queued     = (next_total > 4'd2) ? next_total - 4'd2 : 4'd0;
-  assign switch_release  = active_queued + active_missing + moved_count;
+
+  // Entries that an ended segment has still to receive stay reserved
+  // until they arrive and are dropped, so the switch releases only
+  // those already in the lane.
+  assign switch_release  = skip_count + moved_count;
 
   // Reads taken on a shift are added last, because the shift comes
   // from the end of the loop.
@@ -329,7 +334,7 @@ module decode_lane (
   assign queued_early = active_queued + 4'(arrive_active) - 4'(fill_read);
   assign head_early   = wrap_slot({1'b0, queue_head} + read_early);
   assign count_early  = 3'(queue_count + 3'(queue_write) - read_early);
-  assign free_early   = free - (seg_push ? seg_len : 4'd0)
+  assign free_early   = free - (seg_push ? seg_len : 4'd0) + 4'(arrive_pad)
                         + (switch_segment ? switch_release : 4'(fill_read));
 
   // ------------------------------------------------------------------
@@ -634,8 +639,11 @@ module decode_lane (
   // ==================================================================
 
   // The frame holds the current plane word in bits 63:0 and the next in
-  // bits 127:64. Cells are written from frame_fill upwards, and the
-  // frame shifts down by a word when the crossbar takes the low word.
+  // bits 127:64. Cells are written from frame_fill upwards. A finished
+  // low word moves to the output register in the cycle it completes, so
+  // that a code can finish one word and run on into the next without a
+  // stall. The low word waits in the frame only while the output
+  // register is held by the crossbar.
   logic [127:0] frame;
   logic [7:0]   frame_fill;
   logic [2:0]   fill_word;
@@ -645,6 +653,14 @@ module decode_lane (
   logic [6:0]   fill_seg;
   logic         run_open;
   logic [10:0]  run_left;
+
+  // Output word and its tags
+  logic         output_valid;
+  logic [63:0]  output_word;
+  logic         output_buf;
+  logic [6:0]   output_seg;
+  logic [2:0]   output_index;
+  logic         output_error;
 
   // Word tags of the two frame halves
   logic         low_buf;
@@ -695,6 +711,8 @@ module decode_lane (
   logic seg_done;
   logic overrun;
   logic accept;
+  logic low_full;
+  logic output_load;
 
   assign decode_step = mode == MODE_DECODE && head_valid;
   assign place       = decode_step && has_cells && fits;
@@ -709,6 +727,8 @@ module decode_lane (
                        || fill_word == 3'd6 && low_done && high_done;
   assign overrun     = consume && seg_done && !head_last;
   assign accept      = word_valid && word_ready;
+  assign low_full    = !fill_in_low || low_done;
+  assign output_load = low_full && (!output_valid || word_ready);
   assign code_pop    = head_valid && (mode == MODE_SKIP || consume);
 
   logic [7:0] new_fill;
@@ -743,7 +763,10 @@ module decode_lane (
     end
   end
 
-  logic frame_gclk;
+  logic [127:0] assembled;
+  logic         frame_gclk;
+
+  assign assembled = frame | cells;
 
   clock_gate u_frame_gate (
     .clk     (clk),
@@ -755,11 +778,25 @@ module decode_lane (
   always_ff @(posedge frame_gclk) begin
     if (clear) begin
       frame <= '0;
-    end else if (accept) begin
-      frame <= {64'd0, frame[127:64] | cells[127:64]};
+    end else if (output_load) begin
+      frame <= {64'd0, assembled[127:64]};
     end else begin
-      frame <= frame | cells;
+      frame <= assembled;
     end
+  end
+
+  // Output register
+  logic output_gclk;
+
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (output_load),
+    .scan_en (scan_en),
+    .gclk    (output_gclk)
+  );
+
+  always_ff @(posedge output_gclk) begin
+    output_word <= assembled[63:0];
   end
 
   // ------------------------------------------------------------------
@@ -789,7 +826,7 @@ module decode_lane (
       run_open   <= 1'b0;
       run_left   <= '0;
     end else begin
-      frame_fill <= accept ? new_fill - 8'd64 : new_fill;
+      frame_fill <= output_load ? new_fill - 8'd64 : new_fill;
       fill_word  <= fill_word + words_done;
 
       if (consume) begin
@@ -830,31 +867,46 @@ module decode_lane (
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      low_buf    <= 1'b0;
-      low_seg    <= '0;
-      low_index  <= '0;
-      low_error  <= 1'b0;
-      high_buf   <= 1'b0;
-      high_seg   <= '0;
-      high_index <= '0;
-      high_error <= 1'b0;
+      output_valid <= 1'b0;
+      output_buf   <= 1'b0;
+      output_seg   <= '0;
+      output_index <= '0;
+      output_error <= 1'b0;
+      low_buf      <= 1'b0;
+      low_seg      <= '0;
+      low_index    <= '0;
+      low_error    <= 1'b0;
+      high_buf     <= 1'b0;
+      high_seg     <= '0;
+      high_index   <= '0;
+      high_error   <= 1'b0;
     end else begin
-      if (accept && high_done) begin
+      output_valid <= output_load || output_valid && !accept;
+
+      if (output_load && low_done) begin
+        output_buf   <= tag_buf;
+        output_seg   <= tag_seg;
+        output_index <= fill_word;
+        output_error <= word_error;
+      end else if (output_load) begin
+        output_buf   <= low_buf;
+        output_seg   <= low_seg;
+        output_index <= low_index;
+        output_error <= low_error;
+      end
+
+      if (output_load && high_done || !output_load && low_done) begin
         low_buf   <= tag_buf;
         low_seg   <= tag_seg;
-        low_index <= high_word;
+        low_index <= output_load ? high_word : fill_word;
         low_error <= word_error;
-      end else if (accept) begin
+      end else if (output_load) begin
         low_buf   <= high_buf;
         low_seg   <= high_seg;
         low_index <= high_index;
         low_error <= high_error;
-      end else if (low_done) begin
-        low_buf   <= tag_buf;
-        low_seg   <= tag_seg;
-        low_index <= fill_word;
-        low_error <= word_error;
       end
+
       if (high_done) begin
         high_buf   <= tag_buf;
         high_seg   <= tag_seg;
@@ -868,13 +920,13 @@ module decode_lane (
   // Outputs
   // ==================================================================
 
-  assign word_valid = frame_fill[7:6] != 2'b00;
-  assign word_data  = frame[63:0];
-  assign word_buf   = low_buf;
-  assign word_seg   = low_seg;
-  assign word_index = low_index;
-  assign done_valid = accept && low_index == 3'd7;
-  assign done_buf   = low_buf;
-  assign done_error = low_error;
+  assign word_valid = output_valid;
+  assign word_data  = output_word;
+  assign word_buf   = output_buf;
+  assign word_seg   = output_seg;
+  assign word_index = output_index;
+  assign done_valid = accept && output_index == 3'd7;
+  assign done_buf   = output_buf;
+  assign done_error = output_error;
 
 endmodule
