@@ -36,8 +36,20 @@
     "files": ["tb/kerikeri_llr_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=errors",
+      "+test=gaps",
+      "+test=readport",
+      "+test=backpressure",
+      "+test=early_release",
+      "+test=reset_ch0",
+      "+test=reset_ch1",
+      "+test=reset_core",
+      "+test=reset_ahb"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/kerikeri_model.py",
