@@ -373,32 +373,43 @@ module llr_mapper (
   // Descriptor arbiter
   // ------------------------------------------------------------------
 
-  // A descriptor is taken only while the output register is empty. This
-  // leaves cw_ready with a single flop to reach, and the lost cycle per
-  // page costs nothing.
+  // A descriptor is loaded only while the output register is empty, so
+  // cw_ready reaches two flops. The owning channel learns of the
+  // acceptance at the pins one cycle later and only then drops the
+  // descriptor, which keeps a released buffer ready until then.
   logic       desc_turn;
+  logic       desc_owner;
+  logic       accept_pending;
   logic [1:0] desc_grant;
+  logic       desc_load;
 
   assign desc_grant[0] = desc_valid[0] && (!desc_valid[1] || !desc_turn);
   assign desc_grant[1] = desc_valid[1] && (!desc_valid[0] || desc_turn);
-  assign desc_ready    = (rst_n && !cw_valid) ? desc_grant : 2'b00;
+  assign desc_load     = !cw_valid && !accept_pending && |desc_valid;
+  assign desc_ready    = accept_pending ? {desc_owner, !desc_owner} : 2'b00;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      cw_valid <= 1'b0;
-    else if (!cw_valid)
-      cw_valid <= |desc_valid;
-    else if (cw_ready)
-      cw_valid <= 1'b0;
+    if (!rst_n) begin
+      cw_valid       <= 1'b0;
+      accept_pending <= 1'b0;
+    end else begin
+      accept_pending <= cw_valid && cw_ready;
+      if (desc_load)
+        cw_valid <= 1'b1;
+      else if (cw_ready)
+        cw_valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cw_desc   <= '0;
-      desc_turn <= 1'b0;
-    end else if (!cw_valid && |desc_valid) begin
-      cw_desc   <= desc_grant[1] ? desc_data[1] : desc_data[0];
-      desc_turn <= desc_grant[0];
+      cw_desc    <= '0;
+      desc_turn  <= 1'b0;
+      desc_owner <= 1'b0;
+    end else if (desc_load) begin
+      cw_desc    <= desc_grant[1] ? desc_data[1] : desc_data[0];
+      desc_turn  <= desc_grant[0];
+      desc_owner <= desc_grant[1];
     end
   end
 
