@@ -95,8 +95,12 @@ module decode_lane (
   logic [63:0] window_low;
   logic [63:0] window_high;
   logic [5:0]  bit_pointer;
+  logic [5:0]  data_pointer;
+  logic [1:0][7:0] byte_select;
+  logic [1:0][7:0] bit_select;
 
   // Code queue occupancy
+  logic        capture_valid;
   logic        head_valid;
   logic        tail_valid;
 
@@ -173,24 +177,37 @@ module decode_lane (
   // Leading ones at the pointer
   logic [127:0] window_bits;
   logic [21:0]  field;
-  logic [15:0]  first_zero;
   logic         escape;
   logic         ones_sixteen;
   logic [4:0]   escape_count;
 
   assign window_bits = {window_high, window_low};
-  assign field       = 22'(window_bits >> bit_pointer);
+
+  // Field select, bytes then bits. Each copy of the one-hot selects
+  // serves half of the field.
+  logic [1:0][28:0] field_bytes;
 
   always_comb begin
-    logic ones_so_far;
-    ones_so_far = 1'b1;
-    for (int i = 0; i < 16; i++) begin
-      first_zero[i] = ones_so_far && !field[i];
-      ones_so_far   = ones_so_far && field[i];
+    field_bytes = '0;
+    for (int c = 0; c < 2; c++) begin
+      for (int j = 0; j < 29; j++) begin
+        for (int b = 0; b < 8; b++) begin
+          field_bytes[c][j] = field_bytes[c][j] | (byte_select[c][b] & window_bits[8*b + j]);
+        end
+      end
     end
   end
 
-  assign escape       = first_zero[15];
+  always_comb begin
+    field = '0;
+    for (int i = 0; i < 22; i++) begin
+      for (int s = 0; s < 8; s++) begin
+        field[i] = field[i] | (bit_select[i / 11][s] & field_bytes[i / 11][s + i]);
+      end
+    end
+  end
+
+  assign escape       = &field[14:0] && !field[15];
   assign ones_sixteen = &field[15:0];
   assign escape_count = field[20:16];
 
@@ -201,39 +218,46 @@ module decode_lane (
   logic [6:0]  escape_end;
   logic [6:0]  code_end;
   logic        code_carry;
-  logic [6:0]  k_mask;
-  logic [10:0] run_zeros;
   logic        run_past;
   logic        escape_past;
 
   assign run_base    = 7'(bit_pointer) + 7'(active_k) + 7'd1;
   assign escape_base = 7'(bit_pointer) + 7'd22;
-  assign k_mask      = 7'((8'd1 << active_k) - 8'd1);
 
-  // The past-the-end test compares each candidate with bit 64 ahead of
-  // the selection, so that it is no later than the code end itself.
+  // The run end is picked by halving the quotient range, a group taking
+  // its upper half when its lower half is all ones. Each candidate also
+  // carries its past-the-end test, so that the test is no later than
+  // the code end itself.
+  logic [4:0][15:0][7:0] pick;
+  logic [4:0][15:0]      ones;
+
   always_comb begin
-    run_end   = '0;
-    run_zeros = '0;
-    run_past  = 1'b0;
+    pick = '0;
+    ones = '0;
     for (int q = 0; q < 15; q++) begin
-      if (first_zero[q]) begin
-        run_end   = run_end | (run_base + 7'(q));
-        run_zeros = run_zeros | (11'(q) << active_k) | 11'(field[q+1 +: 7] & k_mask);
-        run_past  = run_past || (run_base + 7'(q) > 7'd64);
+      pick[0][q] = {run_base + 7'(q) > 7'd64, run_base + 7'(q)};
+    end
+    ones[0] = field[15:0];
+    for (int level = 1; level < 5; level++) begin
+      for (int g = 0; g < (16 >> level); g++) begin
+        pick[level][g] = ones[level-1][2*g] ? pick[level-1][2*g+1] : pick[level-1][2*g];
+        ones[level][g] = ones[level-1][2*g] && ones[level-1][2*g+1];
       end
     end
   end
+
+  assign run_end  = pick[4][0][6:0];
+  assign run_past = pick[4][0][7];
 
   assign escape_end  = escape_base + 7'(escape_count);
   assign escape_past = escape_base > 7'd64 || 7'(escape_count) > 7'd64 - escape_base;
   assign code_end    = escape ? escape_end : run_end;
   assign code_carry  = code_end[6];
 
-  // Raw cells of an escape, off the loop
-  logic [31:0] escape_bits;
+  // Code bits for the capture stage, off the loop
+  logic [63:0] code_bits;
 
-  assign escape_bits = 32'((window_bits >> bit_pointer) >> 21) & ~(32'hFFFF_FFFE << escape_count);
+  assign code_bits = 64'(window_bits >> data_pointer);
 
   // ==================================================================
   // Stage 1 control
@@ -285,10 +309,10 @@ module decode_lane (
   assign take_next = !active_valid || stopped || end_void || end_error
                      || active_started && count_one && (decode_rice || decode_raw);
 
-  // The code queue is judged from registers only, which keeps stage 2
-  // off the loop. Stage 1 then waits a cycle after each stage 2 stall,
-  // while stage 2 still has a code in hand, so no cycle is lost.
-  assign op_room        = !tail_valid;
+  // Room is judged from registers only, which keeps stage 2 off the
+  // loop. Stage 1 then waits a cycle after each stage 2 stall, while
+  // stage 2 still has a code in hand, so no cycle is lost.
+  assign op_room        = !capture_valid || !tail_valid;
   assign act            = decode_rice || decode_raw || end_void || end_error;
   assign go             = act && op_room;
   assign switch_segment = take_next && (go || stopped || !active_valid && next_valid);
@@ -399,13 +423,56 @@ module decode_lane (
     end
   end
 
+  // Pointer and its copies
+  logic [5:0] start_pointer;
+
+  assign start_pointer = (next_kind == KIND_RICE) ? 6'd10 : 6'd0;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      bit_pointer <= '0;
+    end else if (switch_segment) begin
+      bit_pointer <= start_pointer;
+    end else if (go && decode_rice) begin
+      bit_pointer <= code_end[5:0];
+    end
+  end
+
+  // Every copy carries keep, because synthesis would otherwise merge
+  // identical flops and put the whole select back on one net.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      data_pointer <= '0;
+    end else if (switch_segment) begin
+      data_pointer <= start_pointer;
+    end else if (go && decode_rice) begin
+      data_pointer <= code_end[5:0];
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        byte_select[c] <= 8'd1;
+        bit_select[c]  <= 8'd1;
+      end else if (switch_segment) begin
+        byte_select[c] <= 8'd1 << start_pointer[5:3];
+        bit_select[c]  <= 8'd1 << start_pointer[2:0];
+      end else if (go && decode_rice) begin
+        byte_select[c] <= 8'd1 << code_end[5:3];
+        bit_select[c]  <= 8'd1 << code_end[2:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
       window_valid <= '0;
-      bit_pointer  <= '0;
     end else if (switch_segment) begin
       window_valid <= staged_ready;
-      bit_pointer  <= (next_kind == KIND_RICE) ? 6'd10 : 6'd0;
     end else begin
       if (fill_low) begin
         window_valid[0] <= 1'b1;
@@ -415,9 +482,6 @@ module decode_lane (
         window_valid[1] <= active_queued != 4'd0;
       end else if (shift) begin
         window_valid[0] <= active_queued != 4'd0;
-      end
-      if (go && decode_rice) begin
-        bit_pointer <= code_end[5:0];
       end
     end
   end
@@ -470,14 +534,27 @@ module decode_lane (
     end
   end
 
+  // A segment is pushed only while the slot is empty, so its fields
+  // load on the push alone and stay off the switch.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      next_kind <= KIND_VOID;
+      next_k    <= '0;
+      next_len  <= '0;
+      next_buf  <= 1'b0;
+      next_seg  <= '0;
+    end else if (seg_push) begin
+      next_kind <= seg_kind;
+      next_k    <= seg_k;
+      next_len  <= seg_len;
+      next_buf  <= seg_buf;
+      next_seg  <= seg_index;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
       next_valid       <= 1'b0;
-      next_kind        <= KIND_VOID;
-      next_k           <= '0;
-      next_len         <= '0;
-      next_buf         <= 1'b0;
-      next_seg         <= '0;
       next_arrived     <= '0;
       next_entry_valid <= '0;
     end else if (switch_segment && next_valid) begin
@@ -487,11 +564,6 @@ module decode_lane (
     end else begin
       if (seg_push) begin
         next_valid <= 1'b1;
-        next_kind  <= seg_kind;
-        next_k     <= seg_k;
-        next_len   <= seg_len;
-        next_buf   <= seg_buf;
-        next_seg   <= seg_index;
       end
       next_arrived     <= next_arrived + 4'(arrive_next);
       next_entry_valid <= next_entry_valid | arrive_staged;
@@ -519,11 +591,73 @@ module decode_lane (
   assign seg_room = !next_valid;
 
   // ==================================================================
-  // Code queue
+  // Capture stage
   // ==================================================================
 
-  // Each code leaves stage 1 as one operation. last_cell is the cell
-  // count less one, so that stage 1 needs no adder after the loop.
+  // Each code leaves the loop as its raw bits and flags, and is decoded
+  // into an operation from these registers in the next cycle.
+  logic        capture_raw;
+  logic        capture_end;
+  logic        capture_last;
+  logic        capture_error;
+  logic [2:0]  capture_k;
+  logic        capture_buf;
+  logic [6:0]  capture_seg;
+  logic [63:0] capture_bits;
+  logic        capture_gclk;
+  logic        enter;
+
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (go),
+    .scan_en (scan_en),
+    .gclk    (capture_gclk)
+  );
+
+  always_ff @(posedge capture_gclk) begin
+    capture_raw   <= decode_raw;
+    capture_end   <= end_void || end_error;
+    capture_last  <= take_next || decode_rice && decode_error;
+    capture_error <= end_error || decode_rice && decode_error;
+    capture_k     <= active_k;
+    capture_buf   <= active_buf;
+    capture_seg   <= active_seg;
+    capture_bits  <= code_bits;
+  end
+
+  assign enter = capture_valid && !tail_valid;
+
+  // Operation decode
+  logic [15:0] capture_zero;
+  logic        capture_escape;
+  logic [4:0]  capture_count;
+  logic [6:0]  k_mask;
+  logic [10:0] run_zeros;
+
+  always_comb begin
+    logic ones_so_far;
+    ones_so_far = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      capture_zero[i] = ones_so_far && !capture_bits[i];
+      ones_so_far     = ones_so_far && capture_bits[i];
+    end
+  end
+
+  assign capture_escape = capture_zero[15];
+  assign capture_count  = capture_bits[20:16];
+  assign k_mask         = 7'((8'd1 << capture_k) - 8'd1);
+
+  always_comb begin
+    run_zeros = '0;
+    for (int q = 0; q < 15; q++) begin
+      if (capture_zero[q]) begin
+        run_zeros = run_zeros | (11'(q) << capture_k) | 11'(capture_bits[q+1 +: 7] & k_mask);
+      end
+    end
+  end
+
+  // last_cell is the cell count less one, so that stage 2 needs no
+  // adder ahead of its compares.
   logic [1:0]  op_kind;
   logic        op_last;
   logic        op_error;
@@ -531,11 +665,11 @@ module decode_lane (
   logic [63:0] op_data;
 
   always_comb begin
-    if (decode_raw) begin
+    if (capture_raw) begin
       op_kind = OP_WORD;
-    end else if (end_void || end_error) begin
+    end else if (capture_end) begin
       op_kind = OP_END;
-    end else if (escape) begin
+    end else if (capture_escape) begin
       op_kind = OP_ESCAPE;
     end else begin
       op_kind = OP_RUN;
@@ -543,18 +677,25 @@ module decode_lane (
   end
 
   always_comb begin
-    if (decode_raw) begin
+    if (capture_raw) begin
       op_last_cell = 11'd63;
-    end else if (escape) begin
-      op_last_cell = 11'(escape_count);
+    end else if (capture_escape) begin
+      op_last_cell = 11'(capture_count);
     end else begin
       op_last_cell = run_zeros;
     end
   end
 
-  assign op_last  = take_next || decode_rice && decode_error;
-  assign op_error = end_error || decode_rice && decode_error;
-  assign op_data  = decode_raw ? window_low : {32'd0, escape_bits};
+  // A raw segment never moves the pointer from zero, so its captured
+  // bits are the low entry itself.
+  assign op_last  = capture_last;
+  assign op_error = capture_error;
+  assign op_data  = capture_raw ? capture_bits
+                                : {32'd0, capture_bits[52:21] & ~(32'hFFFF_FFFE << capture_count)};
+
+  // ==================================================================
+  // Code queue
+  // ==================================================================
 
   // Head and tail registers
   logic        code_pop;
@@ -563,7 +704,6 @@ module decode_lane (
   logic [1:0]  head_kind;
   logic        head_last;
   logic        head_error;
-  logic [10:0] head_last_cell;
   logic [63:0] head_data;
   logic        head_buf;
   logic [6:0]  head_seg;
@@ -577,8 +717,8 @@ module decode_lane (
   logic        head_gclk;
   logic        tail_gclk;
 
-  assign head_load = go && (!head_valid || code_pop) || code_pop && tail_valid;
-  assign tail_load = go && head_valid && !code_pop;
+  assign head_load = enter && (!head_valid || code_pop) || code_pop && tail_valid;
+  assign tail_load = enter && head_valid && !code_pop;
 
   clock_gate u_head_gate (
     .clk     (clk),
@@ -599,7 +739,6 @@ module decode_lane (
       head_kind      <= tail_kind;
       head_last      <= tail_last;
       head_error     <= tail_error;
-      head_last_cell <= tail_last_cell;
       head_data      <= tail_data;
       head_buf       <= tail_buf;
       head_seg       <= tail_seg;
@@ -607,10 +746,9 @@ module decode_lane (
       head_kind      <= op_kind;
       head_last      <= op_last;
       head_error     <= op_error;
-      head_last_cell <= op_last_cell;
       head_data      <= op_data;
-      head_buf       <= active_buf;
-      head_seg       <= active_seg;
+      head_buf       <= capture_buf;
+      head_seg       <= capture_seg;
     end
   end
 
@@ -620,17 +758,19 @@ module decode_lane (
     tail_error     <= op_error;
     tail_last_cell <= op_last_cell;
     tail_data      <= op_data;
-    tail_buf       <= active_buf;
-    tail_seg       <= active_seg;
+    tail_buf       <= capture_buf;
+    tail_seg       <= capture_seg;
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
+      capture_valid <= 1'b0;
+      head_valid    <= 1'b0;
+      tail_valid    <= 1'b0;
     end else begin
-      head_valid <= go || tail_valid || head_valid && !code_pop;
-      tail_valid <= tail_load || tail_valid && !code_pop;
+      capture_valid <= go || capture_valid && !enter;
+      head_valid    <= enter || tail_valid || head_valid && !code_pop;
+      tail_valid    <= tail_load || tail_valid && !code_pop;
     end
   end
 
@@ -644,15 +784,21 @@ module decode_lane (
   // that a code can finish one word and run on into the next without a
   // stall. The low word waits in the frame only while the output
   // register is held by the crossbar.
-  logic [127:0] frame;
+  //
+  // The two halves are stored in place, and frame_base names the one
+  // that holds bits 63:0. Moving the low word out flips frame_base and
+  // marks its half stale, so that it reads as zero until written. The
+  // late move and write decisions then reach only the gate enables and
+  // a few flags, not the 128 frame flops.
+  logic [1:0][63:0] frame_half;
+  logic             frame_base;
+  logic [1:0]       half_stale;
   logic [7:0]   frame_fill;
   logic [2:0]   fill_word;
   logic [1:0]   mode;
   logic         seg_error;
   logic         fill_buf;
   logic [6:0]   fill_seg;
-  logic         run_open;
-  logic [10:0]  run_left;
 
   // Output word and its tags
   logic         output_valid;
@@ -660,17 +806,14 @@ module decode_lane (
   logic         output_buf;
   logic [6:0]   output_seg;
   logic [2:0]   output_index;
+  logic         output_last;
   logic         output_error;
 
   // Word tags of the two frame halves
-  logic         low_buf;
-  logic [6:0]   low_seg;
-  logic [2:0]   low_index;
-  logic         low_error;
-  logic         high_buf;
-  logic [6:0]   high_seg;
-  logic [2:0]   high_index;
-  logic         high_error;
+  logic [1:0]       half_buf;
+  logic [1:0][6:0]  half_seg;
+  logic [1:0][2:0]  half_index;
+  logic [1:0]       half_error;
 
   // Room left in the frame and in the segment
   logic        fill_in_low;
@@ -694,7 +837,6 @@ module decode_lane (
                         || frame_fill[7:6] == 2'b01 && fill_word == 3'd7;
   assign to_low       = 6'd63 - frame_fill[5:0];
   assign to_high      = 7'd127 - frame_fill[6:0];
-  assign last_cell    = run_open ? run_left : head_last_cell;
   assign has_cells    = head_kind != OP_END && !head_error;
   assign fits         = last_cell < 11'(room);
   assign reach_low    = last_cell >= 11'(to_low);
@@ -743,45 +885,118 @@ module decode_lane (
     end
   end
 
-  // Cells written this cycle
-  logic [6:0]   one_position;
-  logic [127:0] cells;
+  // Cells left in the head code, less one. A run that spills past the
+  // frame keeps its remainder here until it is placed.
+  logic [10:0] last_cell_next;
 
-  assign one_position = frame_fill[6:0] + last_cell[6:0];
+  assign last_cell_next = partial ? last_cell - 11'(room)
+                                  : (tail_valid ? tail_last_cell : op_last_cell);
 
-  always_comb begin
-    cells = '0;
-    if (place && head_kind == OP_RUN) begin
-      cells = 128'd1 << one_position;
-    end else if ((place || stretch && decode_step) && head_kind == OP_ESCAPE) begin
-      cells = {96'd0, head_data[31:0]} << frame_fill[6:0];
-      if (limit_low) begin
-        cells[127:64] = '0;
-      end
-    end else if (place && head_kind == OP_WORD) begin
-      cells = frame_fill[6] ? {head_data, 64'd0} : {64'd0, head_data};
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (partial || head_load) begin
+      last_cell <= last_cell_next;
     end
   end
 
-  logic [127:0] assembled;
-  logic         frame_gclk;
+  // The cell writes take their own copies of the fill and of the cell
+  // count. The originals carry keep as well, so that the compares stay
+  // on their own flops.
+  logic [6:0] fill_position;
+  logic [6:0] cell_offset;
 
-  assign assembled = frame | cells;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (partial || head_load) begin
+      cell_offset <= last_cell_next[6:0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      fill_position <= '0;
+    end else begin
+      fill_position <= 7'(output_load ? new_fill - 8'd64 : new_fill);
+    end
+  end
+
+  // Cells of the head code, written when it is placed. An escape is
+  // also written when it is clipped at the segment end.
+  logic [6:0]   one_position;
+  logic [127:0] code_cells;
+  logic         write_cells;
+
+  assign one_position = fill_position + cell_offset;
+
+  always_comb begin
+    code_cells = '0;
+    case (head_kind)
+      OP_RUN: begin
+        code_cells = 128'd1 << one_position;
+      end
+      OP_ESCAPE: begin
+        code_cells = {96'd0, head_data[31:0]} << fill_position;
+        if (limit_low) begin
+          code_cells[127:64] = '0;
+        end
+      end
+      OP_WORD: begin
+        code_cells = fill_position[6] ? {head_data, 64'd0} : {64'd0, head_data};
+      end
+      default: begin
+        code_cells = '0;
+      end
+    endcase
+  end
+
+  assign write_cells = place || stretch && decode_step && head_kind == OP_ESCAPE;
+
+  // Frame halves in place
+  logic [1:0][63:0] half_data;
+  logic [63:0]      low_word;
+  logic             frame_gclk;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_data[h] = half_stale[h] ? 64'd0 : frame_half[h];
+    end
+  end
+
+  assign low_word = half_data[frame_base] | (write_cells ? code_cells[63:0] : 64'd0);
 
   clock_gate u_frame_gate (
     .clk     (clk),
-    .enable  (clear || head_valid || mode != MODE_DECODE || word_valid),
+    .enable  (write_cells),
     .scan_en (scan_en),
     .gclk    (frame_gclk)
   );
 
   always_ff @(posedge frame_gclk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (h == int'(frame_base)) begin
+        frame_half[h] <= half_data[h] | code_cells[63:0];
+      end else begin
+        frame_half[h] <= half_data[h] | code_cells[127:64];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (clear) begin
-      frame <= '0;
-    end else if (output_load) begin
-      frame <= {64'd0, assembled[127:64]};
+      frame_base <= 1'b0;
+      half_stale <= '1;
     end else begin
-      frame <= assembled;
+      if (output_load) begin
+        frame_base <= !frame_base;
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (output_load && h == int'(frame_base)) begin
+          half_stale[h] <= 1'b1;
+        end else if (write_cells) begin
+          half_stale[h] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -796,7 +1011,7 @@ module decode_lane (
   );
 
   always_ff @(posedge output_gclk) begin
-    output_word <= assembled[63:0];
+    output_word <= low_word;
   end
 
   // ------------------------------------------------------------------
@@ -815,6 +1030,7 @@ module decode_lane (
   assign high_word  = fill_in_low ? fill_word + 3'd1 : fill_word;
   assign words_done = 3'(low_done) + 3'(high_done);
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (clear) begin
       frame_fill <= '0;
@@ -823,8 +1039,6 @@ module decode_lane (
       seg_error  <= 1'b0;
       fill_buf   <= 1'b0;
       fill_seg   <= '0;
-      run_open   <= 1'b0;
-      run_left   <= '0;
     end else begin
       frame_fill <= output_load ? new_fill - 8'd64 : new_fill;
       fill_word  <= fill_word + words_done;
@@ -832,13 +1046,6 @@ module decode_lane (
       if (consume) begin
         fill_buf <= head_buf;
         fill_seg <= head_seg;
-      end
-
-      if (partial) begin
-        run_open <= 1'b1;
-        run_left <= last_cell - 11'(room);
-      end else if (consume) begin
-        run_open <= 1'b0;
       end
 
       case (mode)
@@ -871,15 +1078,8 @@ module decode_lane (
       output_buf   <= 1'b0;
       output_seg   <= '0;
       output_index <= '0;
+      output_last  <= 1'b0;
       output_error <= 1'b0;
-      low_buf      <= 1'b0;
-      low_seg      <= '0;
-      low_index    <= '0;
-      low_error    <= 1'b0;
-      high_buf     <= 1'b0;
-      high_seg     <= '0;
-      high_index   <= '0;
-      high_error   <= 1'b0;
     end else begin
       output_valid <= output_load || output_valid && !accept;
 
@@ -887,31 +1087,26 @@ module decode_lane (
         output_buf   <= tag_buf;
         output_seg   <= tag_seg;
         output_index <= fill_word;
+        output_last  <= fill_word == 3'd7;
         output_error <= word_error;
       end else if (output_load) begin
-        output_buf   <= low_buf;
-        output_seg   <= low_seg;
-        output_index <= low_index;
-        output_error <= low_error;
+        output_buf   <= half_buf[frame_base];
+        output_seg   <= half_seg[frame_base];
+        output_index <= half_index[frame_base];
+        output_last  <= half_index[frame_base] == 3'd7;
+        output_error <= half_error[frame_base];
       end
+    end
+  end
 
-      if (output_load && high_done || !output_load && low_done) begin
-        low_buf   <= tag_buf;
-        low_seg   <= tag_seg;
-        low_index <= output_load ? high_word : fill_word;
-        low_error <= word_error;
-      end else if (output_load) begin
-        low_buf   <= high_buf;
-        low_seg   <= high_seg;
-        low_index <= high_index;
-        low_error <= high_error;
-      end
-
-      if (high_done) begin
-        high_buf   <= tag_buf;
-        high_seg   <= tag_seg;
-        high_index <= high_word;
-        high_error <= word_error;
+  // Tags stay with their frame half
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (h == int'(frame_base) ? low_done : high_done) begin
+        half_buf[h]   <= tag_buf;
+        half_seg[h]   <= tag_seg;
+        half_index[h] <= (h == int'(frame_base)) ? fill_word : high_word;
+        half_error[h] <= word_error;
       end
     end
   end
@@ -925,7 +1120,7 @@ module decode_lane (
   assign word_buf   = output_buf;
   assign word_seg   = output_seg;
   assign word_index = output_index;
-  assign done_valid = accept && output_index == 3'd7;
+  assign done_valid = accept && output_last;
   assign done_buf   = output_buf;
   assign done_error = output_error;
 
