@@ -24,7 +24,7 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_C
                       PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_DEPTH WEST_PIN_PITCH \
                       EAST_PIN_PITCH NORTH_PIN_PITCH SOUTH_PIN_PITCH M7_STRAP_PITCH \
                       TOP_STRAP_PITCH CORRIDOR_COUNT MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
-PLACE_SETTINGS     := SDC PLACE_DENSITY PLACE_CORNERS
+PLACE_SETTINGS     := SDC PLACE_DENSITY PLACE_CORNERS SETUP_MARGIN_PS
 
 export FLOW_HOME PLATFORM_DIR TOP TOP_PARAMS THREADS BUILD CLOCK_PERIOD_PS ABC_DELAY_PS \
        TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SITE LIBS_SS LIBS_TT LIBS_FF \
@@ -34,13 +34,24 @@ export FLOW_HOME PLATFORM_DIR TOP TOP_PARAMS THREADS BUILD CLOCK_PERIOD_PS ABC_D
 export RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth scan floorplan place check_floorplan signoff-early bench clean-flow FORCE
+.PHONY: all ci synth scan floorplan place check_floorplan signoff-early bench lane-test clean-flow openroad-script FORCE
 
 all: place check_floorplan signoff-early
 
-# Continuous integration: sources and bench, then the flow through
-# placement with its own floorplan check and the early sign-off
-ci: bench all
+# Continuous integration: sources, bench and mutants, the lane test,
+# then the flow through placement with its own floorplan check and the
+# early sign-off. Every step runs, and the last line counts them.
+CI_STEPS := bench lane-test place check_floorplan signoff-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 synth:     $(NETLIST)
 scan:      $(SCAN_DB)
@@ -128,8 +139,18 @@ check_floorplan: $(PLACE_DB)
 signoff-early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DB) --out build/signoff-early
 
+BENCH_CHECKS ?= lock,design,bench
+
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only $(BENCH_CHECKS) -j $(THREADS)
+
+lane-test:
+	BUILD=build tests/run_lane_test.sh
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# A Tcl script of one's own in OpenROAD with the flow's settings:
+# make openroad-script SCRIPT=path/to/script.tcl
+openroad-script:
+	$(OPENROAD) $(SCRIPT)

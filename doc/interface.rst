@@ -139,7 +139,13 @@ releases nothing.
 
 ``llr_req_last`` releases the buffer. The beat of that request is still
 mapped with the buffer's own LLR set, and the buffer is free from cycle
-``c+5``. A release of a buffer whose descriptor has not been accepted takes
+``c+6``. A request with ``llr_req_last`` blocks its buffer for the next four
+cycles even when it was itself not readable.
+
+While ``llr_rsp_valid`` is low, ``llr_rsp_data`` holds the last beat, and
+while ``cw_valid`` is low, ``cw_desc`` holds the last descriptor. Both are
+zero after reset. A core reset drops the requests in flight: a request made
+during the reset or in the five cycles before it gets no beat. A release of a buffer whose descriptor has not been accepted takes
 effect when the descriptor is accepted.
 
 2.2 Descriptor
@@ -149,6 +155,7 @@ A descriptor is queued when a buffer becomes ready. The port follows the
 valid and ready rule: ``cw_valid`` stays high and ``cw_desc`` stays unchanged
 until ``cw_ready`` is high. When both channels have descriptors waiting they
 are served in turn, and within a channel in the order the buffers completed.
+At most one descriptor is offered every three cycles.
 The descriptor is laid out as follows.
 
 ==========  ==============  ==============================================

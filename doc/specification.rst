@@ -120,6 +120,10 @@ Quotient 15 is the escape. Fifteen one bits and a zero bit are followed by a
 whole code. A sixteenth one bit where the escape's zero belongs is a decode
 error.
 
+A run code emits at most as many cells as it has bits when ``k`` is 0, and so
+does an escape. A Rice segment with ``k = 0`` therefore never reaches 512
+cells in 8 entries, and the die sends such a segment raw.
+
 Cells are emitted into the segment from cell 0 upwards. The cells of the last
 code that fall beyond cell 511 are dropped, so a final run may be longer than
 the rest of the segment. A segment that ends with cells still missing is
@@ -149,7 +153,8 @@ codes that end before cell 511    are zero
 Codes left after cell 511         Decode error, the remaining codes are skipped
 A code that runs past the         Decode error, the segment's remaining cells
 segment's last entry              are zero
-Sixteen leading one bits          Decode error
+Sixteen leading one bits          Decode error, the segment's remaining cells
+                                  are zero
 End flag before the last data     Truncated in the descriptor, the rest of the
 entry, or a start flag inside     segment is decoded from zero entries and the
 the segment data                  remaining segments are written as zeros
@@ -157,8 +162,14 @@ Last data entry without the end   Overlong in the descriptor, entries are
 flag                              discarded up to the end flag or the next start
 ================================  ==============================================
 
-Entries that arrive while no page is open and that carry no start flag are
-discarded without being counted.
+An entry with a start flag always begins a new page, also inside a header,
+inside the data and after an overlong page. An end flag on any header entry,
+entry 27 included, is a header error. When a page ends exactly at a segment
+boundary the remaining segments are void. The zero entries that complete a
+truncated Rice segment are decoded like any other, so such a page can carry
+the decode error flag as well. A half entry written ahead of a start flag has
+bits 63:32 zero. Entries that arrive while no page is open and that carry no
+start flag are discarded without being counted.
 
 3 Units
 =======
@@ -269,7 +280,17 @@ slot. The parser then pushes the segment's entries to that lane, one per
 cycle as the FIFO delivers them. A header error, a truncated page and an
 overlong page are handled as 2.5 states. For a truncated page the parser
 pushes zero entries to complete the open segment and then hands the remaining
-segments out as void segments, which carry no entries.
+segments out as void segments (kind 2, k 0, length 0), which carry no
+entries. A start flag that arrives while the parser waits for its claim makes
+all 108 segments void.
+
+A segment's ``seg_push`` goes out in the same cycle as its first
+``entry_push``, so a segment boundary costs no cycle. The lane shows the push
+in ``free`` and ``seg_room`` one cycle later, so a lane that took a segment in
+the previous cycle is passed over for one cycle. ``in_header`` is high from
+entry 0 until the claim is granted, and ``header_error`` pulses once, in the
+cycle after the entry that failed. The 108 descriptors are kept as 27 rows of
+four that shift towards row 0 as segments are handed out.
 
 ============================  =====  ========  =======================================
 Port                          Width  Dir       Function
@@ -316,11 +337,31 @@ completes two or more words (a run over a whole zero word) holds the second
 stage for each further word, and the queue between the stages absorbs single
 stalls.
 
+The input queue is six entry slots and two staging registers that hold the
+first two entries of the next segment. ``free`` counts entries not yet
+reserved. A push reserves the segment's length at once, and the reservation
+of an entry is released when the entry is consumed, or, for padding and for
+entries after a decode error, when it arrives and is dropped.
+
+The bit pointer is also kept as one-hot byte and bit selects, in two copies
+that each serve half of the 22-bit field at the pointer, because the binary
+pointer's decode fanned out to several hundred loads. The loop registers the
+code's 64 bits and flags, and a capture stage decodes them a cycle later into
+the operation for the second stage. The room in the code queue is judged from
+registers only, so the first stage waits a cycle after the second stage
+holds. A finished plane word moves at once into an output register with its
+tags, so the frame always has a whole word of room behind the current one.
+On the lane-level test's 160 back-to-back Rice segments at 6.4 bits the lane
+takes 1.0055 cycles a code, against 1.0050 for the reference model, in which
+only codes that complete two words cost a cycle.
+
 A raw segment passes its entries out as plane words, one per cycle. A void
 segment writes eight zero words. Every segment writes exactly eight plane
 words, each tagged with its buffer, segment index and word index (0 to 7).
-When the last word of a segment is accepted by the crossbar the lane reports
-the segment done, with its decode error flag.
+In the cycle the last word of a segment is accepted by the crossbar the lane
+reports the segment done, with its decode error flag. After a decode error the
+lane moves to the next segment, which starts at the first entry after the
+failed segment's length.
 
 ============================  =====  ========  =======================================
 Port                          Width  Dir       Function
@@ -345,11 +386,18 @@ done_buf, done_error          1      out
 
 A plane word of segment ``s``, word ``w`` is plane word ``i = 8*(s mod 36) +
 w`` of plane ``p = s / 36``. It is stored in bank index ``(i + p) mod 4``,
-which equals ``(w + p) mod 4``, at address ``72*p + (i >> 2)``. The crossbar
-keeps one queue of 4 entries for each bank index, serving both buffers, and
-writes each bank index at most once per cycle from a registered output. Each
-queue takes at most one word per cycle, chosen among the lanes by a rotating
-priority. A lane waits while its queue is full or another lane wins.
+which equals ``(w + p) mod 4``, at address ``72*p + (i >> 2)``, which equals
+``{s, w[2]}`` in binary. The crossbar keeps one bank queue for each bank
+index, serving both buffers, as two registers: a route register beside the
+lanes and a write register beside the banks. Each bank index takes at most
+one word per cycle, chosen among the lanes by a rotating priority that starts
+above the last winner, and writes it to its bank two cycles after the lane's
+word is accepted. A lane waits only while another lane wins, at most
+``LANES - 1`` cycles.
+
+A bank index drains one word every cycle and takes at most one, so a deeper
+queue never holds more than one word. The planned 4-entry queues were
+therefore built as the two registers above (design review R19).
 
 ============================  =====  ========  =======================================
 Port                          Width  Dir       Function
@@ -378,6 +426,12 @@ is built.
 The mapper reports the first read of a ready buffer, which moves it to
 reading, and a release, which frees it. A release of a buffer whose
 descriptor has not yet been accepted takes effect when it is accepted.
+
+After reset buffer 0 is claimed first. A buffer becomes ready two cycles after
+its last write, and only once its LLR-set request has been granted. If both
+buffers complete in one cycle the older claim goes first. ``claim_ready`` is
+low and writes are not counted during ``flush``. A read start or release for
+a buffer that is neither ready nor reading is ignored.
 
 On ``flush`` every filling buffer of the channel becomes free and its LLR-set
 request is withdrawn, and ready and reading buffers are kept with their
@@ -447,7 +501,14 @@ The mapper holds one 32-bit LLR set per buffer. It arbitrates the table
 between LLR-set requests (channel 0 first, then channel 1) and the AHB
 bridge, one access per cycle, with the set requests first. The descriptor
 arbiter serves the two channels in turn and drives ``cw_valid`` and
-``cw_desc`` from registers.
+``cw_desc`` from registers. It loads a descriptor only while its output
+register is empty, and returns ``desc_ready`` to the owning channel one cycle
+after ``cw_valid`` and ``cw_ready`` meet at the pins, so a buffer released
+before its descriptor is accepted stays ready until then.
+
+Each bank's address register loads only when that bank is read, which keeps
+idle SRAM address pins still. ``read_start`` and ``read_error`` pulse in
+cycle c+2 of their request, and ``release_buf`` in cycle c+5.
 
 A table access, from an LLR-set request or the bridge, is a one-cycle SRAM
 access. Read data is registered in the cycle after the access, so an LLR set

@@ -111,3 +111,4 @@ MAX_ROUTING_LAYER      := M7
 SDC                    := constraints/func.sdc
 PLACE_DENSITY          := 0.60
 PLACE_CORNERS          := SS
+SETUP_MARGIN_PS        := 0

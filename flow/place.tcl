@@ -35,6 +35,12 @@ estimate_parasitics -placement
 repair_design
 log_elapsed repair_design
 
+# Setup repair sizes and swaps threshold voltage on the lane loops, which
+# miss by up to 580 ps at placement with the synthesized sizes.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 5
+log_elapsed repair_timing
+
 detailed_placement
 check_placement -verbose
 log_elapsed detailed_placement
@@ -68,4 +74,5 @@ report_to $report_dir/design.rpt {
 }
 
 save_layout_image $report_dir/$top.png
+save_layout_image $report_dir/${top}_small.png 360
 log_elapsed reports

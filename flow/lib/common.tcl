@@ -154,8 +154,8 @@ proc require_supplies {{placed 1}} {
 }
 
 # Placement picture without the power grid, so that macros and cells show
-proc save_layout_image {path} {
-  save_image -width 900 \
+proc save_layout_image {path {width 900}} {
+  save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {{Instances/StdCells/*} true} \
