@@ -1,0 +1,82 @@
+.. ====================================================================
+.. runs.rst   table of flow runs
+.. ====================================================================
+
+=========
+Flow runs
+=========
+
+1 Runs
+======
+
+The runs of the flow are listed in the following table, in the order they
+were made. Timing is at SS with ideal clocks, 5% OCV and 3% setup
+uncertainty, and is an estimate where a path passes an SRAM. Hold, overflow
+and DRC have no figure until the clock tree and routing stages exist. Area
+is the cells' and macros' area after the last stage reached.
+
+===  ====================================  =======  ========  ========  ====  ========  ===  ========
+Run  Netlist and change                    Stage    WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area um2
+===  ====================================  =======  ========  ========  ====  ========  ===  ========
+1    LANES = 4, 71,304 cells               synth    -         -         -     -         -    21,340
+2    LANES = 3, 57,717 cells               synth    -         -         -     -         -    19,582
+3    Earlier RTL, LANES = 4, 72,527 cells  place    -519.1    -283.0    -     -         -    23,545
+4    Run 3 with the dont-use list          place    -533.5    -145.0    -     -         -    23,789
+5    Run 3 buffered before placement       place    -424.0    -116.2    -     -         -    -
+6    Run 1 netlist, committed flow         place    -555.1    -143.4    -     -         -    23,548
+7    Run 6 at placement density 0.55       place    -553.2    -131.6    -     -         -    23,553
+8    Run 2 netlist, committed flow         place    -528.9    -111.1    -     -         -    21,486
+9a   Lane output register (80a0a5c)        place    -583.2    -181.5    -     -         -    -
+9b   Run 9a with repair_timing             place    -31.2     -0.33     -     -         -    -
+9    Pointer copies, repair_timing         place    -1.1      -0.001    -     -         -    22,441
+     (7e0e1cd), 63,543 cells
+===  ====================================  =======  ========  ========  ====  ========  ===  ========
+
+2 Records
+=========
+
+The runs that decided something are described in these records:
+
+- *First synthesis of the full RTL* (runs 1 and 2): cell count by unit and
+  the ``LANES`` comparison.
+- *Repair runtime and placed timing* (runs 3 to 8): the dont-use list in
+  the placement stage and the placed timing at SS.
+- *Floorplan and floorplan check* (run 8): outline, macro places, pins,
+  corridors, and the check passing and failing.
+- *Early sign-off on the placed block* (runs 6 and 8): the exception
+  comments and the port entries that the sign-off configuration lacks.
+- *Flow stops* (run 8): the flow failing on a stale name, an unconstrained
+  endpoint, an illegal macro place and an unconnected supply.
+- *Lane count from the synthesis* (commit 7e0e1cd): cell count by unit for
+  each ``LANES`` value.
+- *Lane loop timing at placement* (runs 8 to 9): the lane loop's fanout and
+  the fixes in the RTL and the placement stage.
+
+The picture ``placement.png`` beside this table shows run 9 after repair,
+without the power grid, and ``placement_small.png`` is the same at a
+smaller size. The dark columns are the M7 corridors.
+
+3 Stage times
+=============
+
+The time of each stage of run 8 from a clean build (57,717 cells, 8
+threads) is given in the following table.
+
+===================  =========
+Stage                Time (s)
+===================  =========
+Synthesis            44
+Scan flop swap       3
+Floorplan            54
+Placement            66
+Floorplan check      2
+Early sign-off       about 70
+===================  =========
+
+Of the floorplan's time, 51 s go to the power grid check. Global placement
+takes 33 s and repair 21 s. The flow through the early sign-off takes 4
+minutes.
+
+Each stage reruns only when the hash of its inputs and settings changes. A
+second ``make place`` after touching every script and RTL file reran
+nothing, and a changed placement density reran only the placement.
