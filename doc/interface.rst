@@ -205,7 +205,10 @@ Address         Access    Content                                     Domain
 ==============  ========  ==========================================  ==========
 
 Accesses to the hclk domain take no wait state. Accesses to the core domain
-cross the bridge and take wait states. A size other than 32 bits is answered
+cross the bridge and take wait states, 6 to 9 for the table and 5 to 8 for
+core registers when the table is free. Writes to read-only registers and to
+bits 31:5 of ``STATUS`` are ignored and answered OKAY. A read of
+``IRQ_ENABLE`` right after a write to it returns the new value. A size other than 32 bits is answered
 with ERROR. An access to the core domain is answered with ERROR when the core
 is in reset as it starts, or enters reset before it completes. An ERROR takes
 the usual two cycles with ``hreadyout`` low in the first.

@@ -229,7 +229,17 @@ during reset and flush, and after a flush until the next ``chN_sop``.
 
 The core side presents entries to the parser through a two-entry staging
 register, so that the FIFO's registered read does not cost a cycle per entry.
-It runs the core side of the flush handshake and drives ``flush``.
+It runs the core side of the flush handshake and drives ``flush``, which is a
+register, so ``entry_valid`` is never high during a flush.
+
+The write pointer has no reset. Only the handshake clears it, because a
+channel reset alone must not move the pointer that the core reads against.
+In a four-state simulation ``wr_level`` and ``rd_empty`` are therefore
+unknown until the first handshake completes, while ``almost_full``,
+``entry_valid`` and ``flush`` are known from reset. ``cmd`` moves the write
+side to request from run and from discard, and is ignored in close, where it
+can be left over from the same handshake. An entry that meets a full FIFO is
+dropped whole.
 
 ============================  =====  ========  =======================================
 Port                          Width  Dir       Function
@@ -565,8 +575,18 @@ hclk side keeps a synchronized copy of the core reset state. An access is
 answered with ERROR when the core is in reset as it starts, or enters reset
 before the access completes.
 
+The core side captures the bridge's address and data into its own registers
+when it sees the request. A core register is answered one core cycle later,
+and a table access adds a cycle before ``bridge_valid``. An access whose
+request falls before it completes, because of ``hresetn``, finishes in the
+core without an acknowledge, and the next request is taken as a new access.
+The hclk side sees the core's reset two to three ``hclk`` cycles late at both
+edges, so an access that starts just after a core reset ends can still get
+ERROR.
+
 Core-side status bits are set by events and cleared by writing ones through
-the bridge. Each status bit crosses to ``hclk`` through a ``sync_cell``, and
+the bridge. A status event in the same cycle as a clear of its bit wins, and
+``DROP_COUNT`` adds the value of ``pages_dropped``. Each status bit crosses to ``hclk`` through a ``sync_cell``, and
 ``irq`` is a register of the status bits masked by the enable register.
 
 ============================  ======  ========  =======================================
@@ -711,7 +731,26 @@ less the code counts (10 bits a segment) and the padding (32 bits a segment
 on average), so the lanes need ``(64*D - 108*42) / 25.6 = 2.5*D - 177``
 cycles. The margin per page is therefore 70 cycles of header and 177 cycles
 of counts and padding, less the cycles lost to codes that complete two words.
-The reference model computes it for the workload (section 10).
+
+The reference model computes these figures for the workload of the
+testbench, whose codes average exactly 25.6/``LANES`` bits over a spread of
+``k``. They are given in the following table for each lane count, per page
+and averaged over the two channels.
+
+=======  ============  =========  ==========  ===============  ================
+LANES    Code (bits)   Entries    Codes       Margin (cycles)  Lanes alone
+                                                               (words/us)
+=======  ============  =========  ==========  ===============  ================
+3        8.53          243        1,230       132 of 608       1,022
+4        6.40          365        2,613       255 of 913       1,110
+5        5.12          465        4,548       251 of 1,163     1,020
+6        4.27          566        6,947       255 of 1,415     976
+=======  ============  =========  ==========  ===============  ================
+
+At three lanes the codes are long enough that one code in about six
+completes two plane words, which costs 200 lane cycles a page and halves the
+margin. The lanes alone could still take 28% more than the 800 words/us that
+a channel offers, so the channel is limited by its PHY.
 
 The FIFO read side moves 64 bits per cycle, 2.5 times the input rate. The
 parser pushes a whole segment into any lane with room, so one slow segment
@@ -734,8 +773,10 @@ Level counted from the registered write pointer         1
 Total                                                   12
 ======================================================  =========
 
-The read pointer reaches the write side two cycles late, which only makes the
-level look higher.
+The read pointer reaches the write side three cycles late (two synchronizer
+stages and the register of its binary copy), which only makes the level look
+higher. In the unit's own test with the PHY sending 8 words after almost-full
+rose, the FIFO held at most 62 of its 64 entries.
 
 5.3 Buffers and banks
 ---------------------
@@ -784,6 +825,21 @@ straps, one for each rail every 50 um.
 The outline is a rectangle whose east and west edges are 1.5 times the north
 and south edges. The core is sized so that standard cells and macros fill 46%
 of it after synthesis, because the crossbars are wire-bound.
+
+The outline follows from the synthesis of commit 7e0e1cd, as given in the
+following table. The die grows in steps of the row and track grid, so the
+utilization lands just below 46%.
+
+==================================  ==========================
+Item                                Value
+==================================  ==========================
+Standard cells after the scan swap  9,599 um2
+Macros (16 banks, 2 FIFOs, table)   12,055 um2
+Core                                177.12 x 267.84 um, 47,440 um2
+Die                                 181.44 x 272.16 um
+Core margin                         2.16 um on every side
+Utilization                         45.65%
+==================================  ==========================
 
 The block is split at its horizontal midline. Channel 0 fills the south half
 and channel 1 the north half as its mirror image. In each half the FIFO macro
