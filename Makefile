@@ -41,7 +41,7 @@ all: place check_floorplan signoff-early
 # Continuous integration: sources, bench and mutants, the lane test,
 # then the flow through placement with its own floorplan check and the
 # early sign-off. Every step runs, and the last line counts them.
-CI_STEPS := bench lane-test place check_floorplan signoff-early
+CI_STEPS := bench lane-test reset-sim place check_floorplan check_resets check_vt signoff-early
 
 ci:
 	@passed=0; failed=0; \
@@ -154,3 +154,26 @@ clean-flow:
 # make openroad-script SCRIPT=path/to/script.tcl
 openroad-script:
 	$(OPENROAD) $(SCRIPT)
+
+# ------------------------------------------------------------------
+# Reset and flavour checks
+# ------------------------------------------------------------------
+
+.PHONY: reset-sim reset-sim-netlist check_resets check_vt
+
+# Four-state reset simulation of the RTL, or of the synthesized netlist
+reset-sim:
+	BUILD=build tests/reset_sim/run.sh
+
+reset-sim-netlist: $(NETLIST)
+	BUILD=build NETLIST=$(NETLIST) tests/reset_sim/run.sh
+
+# Checks on a database, the placed one unless CHECK_DB names another.
+# The log is written beside the database.
+CHECK_DB ?= $(PLACE_DB)
+
+check_resets check_vt: $(CHECK_DB)
+	@log=$(dir $(CHECK_DB))$@.log; \
+	env CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/$@.tcl > $$log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|info|$@)' $$log; \
+	if [ $$status -ne 0 ]; then tail -5 $$log; fi; exit $$status
