@@ -39,6 +39,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
+      "+test=long_segments",
       "+test=basic",
       "+test=errors",
       "+test=gaps",

@@ -11,7 +11,8 @@ Kerikeri-LLR design review
 
 The plan was read against the requirements by reviewers who had no part in
 it. Each finding below held for the plan, and the plan was changed before the
-RTL was written. The following table gives each finding's failing case, its
+RTL was written. R15 to R18 came from a second reading of the plan, and R19
+from the crossbar's design. The following table gives each finding's failing case, its
 severity, the fix and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``), and flow reports by their make target.
 
@@ -46,7 +47,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - Serious
      - Fixed 512-cell segments of at most 8 entries, 8-entry lane queues, and
        dispatch to any lane with room.
-     - ``test=workload``, lane test with 8-entry Rice segments
+     - ``test=workload``, ``test=long_segments``
    * - R4
      - A core reset alone left the FIFO pointers apart, and the core then read
        42 stale entries.
@@ -71,7 +72,8 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - A dropped page needed an error descriptor that no buffer could carry.
      - Moderate
      - A dropped page frees its buffer without a descriptor and is counted.
-     - ``test=backpressure``, ``test=reset_ch0``
+     - ``test=reset_ch0`` and ``test=reset_ch1``, with ``cw_ready`` low and a
+       header waiting
    * - R8
      - Every read after the first of a buffer returned zeros.
      - Moderate
@@ -124,7 +126,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - Serious
      - A flush clears the parser, lanes, crossbar and bank queues, frees every
        filling buffer of the channel and counts each dropped page.
-     - ``test=reset_ch0``
+     - ``test=reset_ch0`` and ``test=reset_ch1``, with both buffers filling
    * - R17
      - An AHB reset cleared the bridge's address and data while the core was
        taking them, so a table write wrote zero to group 0.
@@ -138,4 +140,13 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - Serious
      - Two retiming flops after each reset synchronizer make assertion
        synchronous, and almost-full is a register.
-     - Sign-off crossings and constrained checks on the reset nets
+     - ``make check-resets`` on the placed block, and the sign-off crossings
+       check
+   * - R19
+     - A bank queue that takes at most one word a cycle and writes its bank
+       every cycle never holds more than one word, so three of its four
+       entries could never be used.
+     - Minor
+     - Each bank index keeps a route register and a write register, and a
+       lane waits only while another lane wins.
+     - ``test=workload`` figure, crossbar addressing in every run's beats

@@ -18,6 +18,16 @@ module kerikeri_llr_tb;
   localparam int  MAX_DESCRIPTORS = 128;
   localparam int  ERROR_LIMIT     = 20;
   localparam int  WORKLOAD_PASSES = 3;
+  localparam int  LONG_PASSES     = 2;
+  localparam int  HEADER_WORDS    = 56;
+
+  // A page claims its buffer about 8 core cycles after its last header
+  // word, and the two-page reset falls about 40 cycles after the claim.
+  localparam int  CLAIM_CYCLES    = 12;
+  localparam int  RESET_CYCLES    = 48;
+
+  // First page of the reset scenario whose last segments outlast the page
+  localparam int  SLOW_TAIL_PAGE  = 6;
 
   localparam real CHANNEL_PERIOD  = 1.25;
   localparam real AHB_PERIOD      = 2.5;
@@ -45,6 +55,7 @@ module kerikeri_llr_tb;
   localparam logic [31:0] DESCRIPTOR_MASK = 32'hFDFF_FFFF;
 
   localparam logic [1:0]  STATE_FREE     = 2'd0;
+  localparam logic [1:0]  STATE_FILLING  = 2'd1;
   localparam logic [1:0]  STATE_READY    = 2'd2;
   localparam logic [1:0]  STATE_READING  = 2'd3;
 
@@ -533,8 +544,9 @@ module kerikeri_llr_tb;
         check_beat(due);
       end
     end
-    response_ring[core_edge % 8] = '{known: 1'b1, valid: core_live && llr_req_valid, zero: request_zero,
-                                     channel: request_channel, key: request_key, block: int'(llr_req_block)};
+    response_ring[core_edge % 8] = '{known: 1'b1, valid: core_live && llr_req_valid && !test_mode,
+                                     zero: request_zero, channel: request_channel, key: request_key,
+                                     block: int'(llr_req_block)};
 
     // Descriptor port
     if (core_live) begin
@@ -763,6 +775,7 @@ module kerikeri_llr_tb;
   int         phy_gap          [2] = '{0, 0};
   longint     words_sent       [2] = '{0, 0};
   longint     flush_done_words [2] = '{0, 0};
+  longint     phy_held         [2] = '{0, 0};
   int         pages_lost       [2] = '{0, 0};
 
   function automatic bit phy_idle(int channel);
@@ -831,7 +844,11 @@ module kerikeri_llr_tb;
       phy_next[channel] = phy_item[channel].first;
       phy_busy[channel] = 1'b1;
     end
-    if (!phy_busy[channel] || (almost_full && phy_allowance[channel] == 0)) begin
+    if (!phy_busy[channel]) begin
+      return;
+    end
+    if (almost_full && phy_allowance[channel] == 0) begin
+      phy_held[channel]++;
       return;
     end
     if (phy_gap[channel] != 0 && $urandom_range(99) < phy_gap[channel]) begin
@@ -901,6 +918,14 @@ module kerikeri_llr_tb;
   function automatic void send_stream(int channel);
     send_plan[channel].push_back('{first: 0, last: word_count[channel], key_first: 0,
                                    key_count: descriptor_count[channel], gate_after: 1'b0});
+  endfunction
+
+  // Words of a page that the PHY has sent, or -1 while it sends another
+  function automatic int words_sent_of(int channel, int page);
+    if (!phy_busy[channel] || phy_item[channel].first != page_first[channel][page]) begin
+      return -1;
+    end
+    return phy_next[channel] - phy_item[channel].first;
   endfunction
 
   // ------------------------------------------------------------------
@@ -1490,6 +1515,56 @@ module kerikeri_llr_tb;
     all_buffers_free("at the end");
     register_check(STATUS_ADDRESS, 32'h10, 32'h1F, "STATUS after reads just after a release");
     expect_irq(1'b1, "after reads just after a release");
+    test_mode_hold();
+  endtask
+
+  // test_mode puts scan_clk on every clock root, so with scan_clk held
+  // low no domain may move. Leaving test mode can clip a clock pulse, so
+  // the run ends in it.
+  task automatic test_mode_hold();
+    logic [31:0] previous;
+    logic [31:0] identity;
+
+    register_read(ID_ADDRESS, identity);
+    register_read(IRQ_ENABLE_ADDRESS, previous);
+    while (!reads_idle()) begin
+      @(posedge core_clk);
+    end
+    wait_core(10);
+    test_mode = 1'b1;
+
+    // A read request, a page on each channel and an AHB read
+    special_queue.push_back('{channel: 0, buffer: 0, block: 5, last: 1'b0, zero: 1'b1, key: 0, in_reset: 1'b0});
+    send_page(0, 0);
+    send_page(1, 0);
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1'b0, ID_ADDRESS, '0));
+    ahb_run();
+    if (ahb_list[0].data != previous) begin
+      fail($sformatf("the AHB slave answered %h in test mode with scan_clk stopped", ahb_list[0].data));
+    end
+
+    // With its clock running, a channel would raise almost-full within 120 words
+    repeat (400) begin
+      @(posedge core_clk);
+      if (ch0_almost_full || ch1_almost_full) begin
+        fail("almost-full rose in test mode with scan_clk stopped");
+        break;
+      end
+    end
+
+    // A single scan_clk edge takes the address phase of an ID read
+    @(posedge hclk);
+    #(AHB_DELAY);
+    ahb_drive_address(transfer(1'b0, ID_ADDRESS, '0));
+    #(AHB_PERIOD / 2.0);
+    scan_clk = 1'b1;
+    #(AHB_PERIOD / 2.0);
+    if (hrdata != identity || !hreadyout) begin
+      fail($sformatf("hrdata is %h after a scan_clk edge in test mode, expected the ID %h", hrdata, identity));
+    end
+    ahb_drive_idle();
+    scan_clk = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
@@ -1754,12 +1829,65 @@ module kerikeri_llr_tb;
     expect_irq(1'b1, "after a page dropped while stalled");
     cw_ready_mode = 1;
     wait_drained(40.0, "channel reset");
+    register_write(STATUS_ADDRESS, 32'(1 << channel));
+
+    // Reset with both buffers filling, twice, so that each buffer is
+    // once the older page's
+    for (int round = 0; round < 2; round++) begin
+      reset_two_pages(channel, SLOW_TAIL_PAGE + round, 1 + 2 * round, 2 + 2 * round, 2 + 2 * round);
+    end
+    wait_drained(40.0, "resets with two pages");
     if (channel == 0) begin
-      counters_check(5, 8, 2, 0, 0, 0);
+      counters_check(7, 12, 6, 0, 0, 0);
     end else begin
-      counters_check(8, 5, 0, 2, 0, 0);
+      counters_check(12, 7, 0, 6, 0, 0);
     end
     all_buffers_free("at the end");
+  endtask
+
+  // The slow page is complete at the pins while its last segments still
+  // decode, and the next page has claimed the other buffer when the
+  // channel reset comes.
+  task automatic reset_two_pages(int channel, int slow, int next, int after, int drops_before);
+    logic [1:0] states [2][2];
+    int         other;
+    int         mark;
+    longint     header_edge;
+
+    other = 1 - channel;
+    mark  = accepted[channel];
+    send_page(other, next);
+    send_page(other, after);
+    send_page(channel, slow);
+    send_page(channel, next);
+    while (words_sent_of(channel, next) < HEADER_WORDS) begin
+      @(posedge core_clk);
+    end
+    header_edge = core_edge;
+    wait_core(CLAIM_CYCLES);
+    buffer_state_read(states);
+    if (states[channel][0] != STATE_FILLING || states[channel][1] != STATE_FILLING) begin
+      fail($sformatf("channel %0d buffers are in states %0d and %0d, not both filling, before the reset",
+                     channel, states[channel][0], states[channel][1]));
+    end
+    if (accepted[channel] != mark || expected_pages[channel].size() != 2 || words_sent_of(channel, next) < 0) begin
+      fail("the slow page is not still filling or the next page is not in progress at the reset");
+    end
+    void'(expected_pages[channel].pop_back());
+    void'(expected_pages[channel].pop_back());
+    while (core_edge - header_edge < RESET_CYCLES) begin
+      @(posedge core_clk);
+    end
+    note($sformatf("ch%0d_rst_n falls %0d core cycles after the last header word", channel,
+                   core_edge - header_edge + 1));
+    pulse_channel_reset(channel, 12);
+    send_page(channel, after);
+    wait_flush_done(channel, 300.0, "reset with two pages");
+    wait_accepted(channel, mark + 1, 10.0, "page after a reset with two pages");
+    register_check(DROP_COUNT_ADDRESS, 32'((drops_before + 2) << (16 * channel)), '1,
+                   "DROP_COUNT after a reset with two pages");
+    register_check(STATUS_ADDRESS, 32'(1 << channel), 32'h1F, "STATUS after a reset with two pages");
+    register_write(STATUS_ADDRESS, 32'(1 << channel));
   endtask
 
   // ------------------------------------------------------------------
@@ -1995,6 +2123,63 @@ module kerikeri_llr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: Rice segments of eight entries
+  // ------------------------------------------------------------------
+
+  // Every segment fills a lane's input queue, so a lane can take the
+  // next one only near the end of the last. The PHY must never be held.
+  task automatic test_long_segments();
+    logic [31:0] value;
+    int          lanes;
+    real         start_time;
+    real         end_time;
+    longint      start_words [2];
+    longint      start_held  [2];
+    real         rate        [2];
+
+    power_up();
+    register_read(ID_ADDRESS, value);
+    lanes = int'(value[7:0]);
+    load_scenario($sformatf("long_segments_l%0d", lanes));
+    table_load();
+    register_write(IRQ_ENABLE_ADDRESS, 32'h1F);
+
+    cw_ready_mode = 1;
+    for (int pass = 0; pass < LONG_PASSES; pass++) begin
+      send_stream(0);
+      send_stream(1);
+    end
+
+    // Window from the second page to the end of the shorter stream
+    while (words_sent[0] < longint'(page_first[0][1]) || words_sent[1] < longint'(page_first[1][1])) begin
+      @(posedge core_clk);
+    end
+    start_time  = $realtime;
+    start_words = words_sent;
+    start_held  = phy_held;
+    while (!phy_idle(0) && !phy_idle(1)) begin
+      @(posedge core_clk);
+    end
+    end_time = $realtime;
+    for (int channel = 0; channel < 2; channel++) begin
+      rate[channel] = real'(words_sent[channel] - start_words[channel]) * 1000.0 / (end_time - start_time);
+      if (phy_held[channel] != start_held[channel]) begin
+        fail($sformatf("channel %0d PHY was held by almost-full for %0d cycles", channel,
+                       phy_held[channel] - start_held[channel]));
+      end
+    end
+    note($sformatf("accepted words per us: %0.1f and %0.1f over %0.2f us", rate[0], rate[1],
+                   (end_time - start_time) / 1000.0));
+    $display("FIGURE long_segment_words_per_us %0.1f", rate[0] < rate[1] ? rate[0] : rate[1]);
+
+    wait_drained(40.0, "long segments");
+    coverage_check();
+    counters_check(LONG_PASSES * descriptor_count[0], LONG_PASSES * descriptor_count[1], 0, 0, 0, 0);
+    register_check(STATUS_ADDRESS, '0, 32'h1F, "STATUS after the long segments");
+    all_buffers_free("at the end");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run control
   // ------------------------------------------------------------------
 
@@ -2005,6 +2190,7 @@ module kerikeri_llr_tb;
     note($sformatf("test %s, core clock %0.3f ns", test_name, core_period));
     case (test_name)
       "workload":      test_workload();
+      "long_segments": test_long_segments();
       "basic":         test_basic();
       "errors":        test_errors(1'b0);
       "gaps":          test_errors(1'b1);
