@@ -139,7 +139,7 @@ check_floorplan: $(PLACE_DB)
 signoff-early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DB) --out build/signoff-early
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 bench:
 	signoff run signoff/$(TOP).toml --only $(BENCH_CHECKS) -j $(THREADS)

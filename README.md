@@ -73,8 +73,8 @@ The test command is:
 
     make ci
 
-It runs `signoff run signoff/kerikeri_llr.toml --only lock,design,bench`,
-the lane-level test, the flow through global placement (synthesis, scan
+It runs `signoff run signoff/kerikeri_llr.toml --only lock,design,bench,mutants`,
+the lane-level test, the four-state reset simulation, the flow through global placement (synthesis, scan
 flop swap, floorplan, placement and repair), the project's floorplan check,
 and `signoff run --early` on the placed database, and ends with a line
 counting the steps passed and failed. `.ci/run` installs what it needs and
