@@ -100,6 +100,18 @@ set_output_delay {*}$core_io -max 500 $east_outputs
 set_output_delay {*}$core_io -min   0 $east_outputs
 
 # ------------------------------------------------------------------
+# South, scan outputs on core_clk
+# ------------------------------------------------------------------
+
+# The chains end on flops of every domain, and the controller leaves
+# scan_out unread in function. The outputs are timed on core_clk like the
+# east outputs, so an end flop of another domain meets the crossing bound.
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_output_delay {*}$core_io -max 500 $scan_outputs
+set_output_delay {*}$core_io -min   0 $scan_outputs
+
+# ------------------------------------------------------------------
 # North, AHB-Lite on hclk
 # ------------------------------------------------------------------
 

@@ -10,7 +10,16 @@
 # held released, every flop takes its scan input and every clock gate
 # is forced on.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# Scan enable is held at the scan flops' SE pins, not at the port.
+# OpenSTA passes no clock edge through a clock gate whose SE is held at
+# 1, which left the scan hops and lockup paths untimed. The port keeps
+# the tester timing below and reaches the clock gates' SE pins.
+set scan_enables {}
+foreach flop [get_cells -filter "ref_name =~ SDFH*" *] {
+  lappend scan_enables [get_full_name $flop]/SE
+}
+set_case_analysis 1 [get_pins $scan_enables]
 
 # ------------------------------------------------------------------
 # Clocks
@@ -46,7 +55,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
 # ------------------------------------------------------------------
 
 set clock_ports [get_ports {scan_clk core_clk ch0_rclk ch1_rclk hclk}]
-set data_ports  [get_ports {scan_in[*]
+set data_ports  [get_ports {scan_in[*] scan_en
                             ch0_rst_n ch0_valid ch0_sop ch0_eop ch0_data[*]
                             ch1_rst_n ch1_valid ch1_sop ch1_eop ch1_data[*]
                             core_rst_n llr_req_* cw_ready
@@ -61,8 +70,8 @@ set_load 10 [all_outputs]
 # Scan ports on scan_clk
 # ------------------------------------------------------------------
 
-set_input_delay  -clock scan_clk -max 4000 [get_ports {scan_in[*]}]
-set_input_delay  -clock scan_clk -min  500 [get_ports {scan_in[*]}]
+set_input_delay  -clock scan_clk -max 4000 [get_ports {scan_in[*] scan_en}]
+set_input_delay  -clock scan_clk -min  500 [get_ports {scan_in[*] scan_en}]
 set_output_delay -clock scan_clk -max 4000 [get_ports {scan_out[*]}]
 set_output_delay -clock scan_clk -min    0 [get_ports {scan_out[*]}]
 
