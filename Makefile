@@ -34,14 +34,14 @@ export FLOW_HOME PLATFORM_DIR TOP TOP_PARAMS THREADS BUILD CLOCK_PERIOD_PS ABC_D
 export RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth scan floorplan place check_floorplan signoff-early bench lane-test clean-flow openroad-script FORCE
+.PHONY: all ci synth scan floorplan place check_floorplan signoff-early bench lane-test ingress-test clean-flow openroad-script FORCE
 
 all: place check_floorplan signoff-early
 
 # Continuous integration: sources, bench and mutants, the lane test,
 # then the flow through placement with its own floorplan check and the
 # early sign-off. Every step runs, and the last line counts them.
-CI_STEPS := bench lane-test reset-sim place check_floorplan check_resets check_vt signoff-early
+CI_STEPS := bench lane-test ingress-test reset-sim place check_floorplan check_resets check_vt signoff-early
 
 ci:
 	@passed=0; failed=0; \
@@ -146,6 +146,9 @@ bench:
 
 lane-test:
 	BUILD=build tests/run_lane_test.sh
+
+ingress-test:
+	BUILD=build tests/run_ingress_test.sh
 
 clean-flow:
 	rm -rf $(BUILD)
