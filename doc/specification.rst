@@ -775,8 +775,9 @@ Total                                                   12
 
 The read pointer reaches the write side three cycles late (two synchronizer
 stages and the register of its binary copy), which only makes the level look
-higher. In the unit's own test with the PHY sending 8 words after almost-full
-rose, the FIFO held at most 62 of its 64 entries.
+higher. In the ingress unit test, with the PHY sending 8 words after
+almost-full rose, almost-full rose at 56 entries and the FIFO held at most 61
+of its 64.
 
 5.3 Buffers and banks
 ---------------------
@@ -890,8 +891,15 @@ inputs sit within 15 um of their pins on a short branch of their tree.
 ======
 
 The design is full scan with 16 chains whose lengths differ by at most 5%,
-ordered by placement and clock-tree leaf. Each hop from one tree to another
-gets a lockup latch (``DLLx1``). The only non-scan flops are the first two
+ordered by clock domain and placement. The stitch runs on the placed block:
+the 12,902 scan flops are taken domain by domain (``ch0_rclk``,
+``core_clk``, ``hclk``, ``ch1_rclk``) in a serpentine over bands of 12 rows
+and cut into 16 chains of 806 or 807 flops. Once the tree is built, the
+order within a domain is to follow its leaf clusters, so that each shift
+hop sees only its own leaf's skew. Each hop from one tree to another
+gets a lockup latch (``DLLx1``), which is open while its clock is low and
+takes the launching flop's own clock net, so the capturing tree sees the
+bit half a cycle later. The stitch needs 3 such latches. The only non-scan flops are the first two
 stages of each reset synchronizer. No chain ends on the first stage of a
 synchronizer. The scan ports are declared in the RTL with ``scan_out`` tied
 low there, and the flow stitches the chains.
