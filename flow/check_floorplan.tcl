@@ -145,7 +145,9 @@ foreach channel {0 1} {
       set bank [expr {4 * $buffer + $index}]
       lassign [box_of [dict get $macros "g_channel\[0\].g_bank\[$bank\].u_bank.u_ram"]] ax0 ay0 ax1 ay1
       lassign [box_of [dict get $macros "g_channel\[1\].g_bank\[$bank\].u_bank.u_ram"]] bx0 by0 bx1 by1
-      if {abs($ax0 - $bx0) > 0.001 || abs(($ay0 + $by1) - 2 * $midline) > 0.28} {
+      # Each bank moves by up to four rows to put its pins on M4 tracks,
+      # and the rows allow no closer mirror than 1.08 um.
+      if {abs($ax0 - $bx0) > 0.001 || abs(($ay0 + $by1) - 2 * $midline) > 1.1} {
         lappend mirror "bank $bank"
       }
     }
@@ -157,6 +159,22 @@ check banks_near_band [expr {[llength $far] == 0}] \
   "all 16 bank centres within 90 um of the midline, channel 0 south; misses: $far"
 check channel_mirror [expr {[llength $mirror] == 0}] \
   "channel 1 banks mirror channel 0 about the midline; misses: $mirror"
+
+# SRAM pins on M4 tracks, so the detailed router can reach them
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_pitch
+set off_track {}
+dict for {path inst} $macros {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
+      lappend off_track "$path/[$mterm getName]"
+    }
+  }
+}
+check pins_on_tracks [expr {[llength $off_track] == 0}] \
+  "every SRAM signal pin centred on an M4 track; off: [llength $off_track] [lrange $off_track 0 4]"
 
 set fifo_misses {}
 foreach channel {0 1} {

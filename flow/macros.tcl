@@ -31,14 +31,46 @@ proc snap_nearest {value origin pitch} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
 
-# Places one macro with its lower left corner at x y. A macro that
-# leaves the core or overlaps one placed before stops the flow.
+# The SRAM pins are 24 nm M4 rectangles on the west edge. A macro on the
+# row grid alone can leave them between M4 tracks, where the detailed
+# router finds no access (DRT-0255), so each macro is moved by whole
+# rows, at most eight, until its first M4 pin is centred on a track.
+set m4_pattern [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridPatternY 0]
+lassign $m4_pattern m4_origin m4_count m4_pitch
+
+proc pin_on_track {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {($centre - $::m4_origin) % $::m4_pitch == 0}]
+  }
+  return 1
+}
+
+proc track_row {inst x0 y0} {
+  set row [expr {round($::row_height * $::dbu)}]
+  foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+    set y [expr {$y0 + $step * $row}]
+    $inst setLocation $x0 $y
+    if {[pin_on_track $inst]} {
+      return $y
+    }
+  }
+  error "[$inst getName] has no row within eight that puts its pins on M4 tracks"
+}
+
+# Places one macro with its lower left corner at x y, moved to the
+# nearest row that puts its pins on tracks. A macro that leaves the core
+# or overlaps one placed before stops the flow.
 set placed {}
 proc place_sram {path x y orient} {
   set inst [macro $path]
   lassign [macro_size $path] w h
   set x0 [expr {round($x * $::dbu)}]
-  set y0 [expr {round($y * $::dbu)}]
+  $inst setOrient $orient
+  set y0 [track_row $inst $x0 [expr {round($y * $::dbu)}]]
+  set y [expr {double($y0) / $::dbu}]
   set x1 [expr {$x0 + round($w * $::dbu)}]
   set y1 [expr {$y0 + round($h * $::dbu)}]
   set core [$::block getCoreArea]
