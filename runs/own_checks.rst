@@ -19,6 +19,9 @@ Check               Result on run 9                       Deliberate fault and r
 ==================  ====================================  ==========================================
 check_floorplan     PASS, 13 rules, utilization 45.65%    A bank turned the wrong way and a cell on a
                                                           macro: FAIL on both rules
+pins_on_tracks      PASS after commit cc5f5ed             The placed database of run 9, before the
+(check_floorplan)                                         macros were moved: FAIL, 2,507 SRAM pins
+                                                          off the M4 tracks
 reset-sim           PASS, 8 control outputs known in      ``cw_valid`` without its reset in a copy of
                     1,000 cycles after release            the mapper: "cw_valid unknown at 19000 ps",
                                                           FAIL
