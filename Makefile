@@ -1,5 +1,5 @@
 # ====================================================================
-# Makefile   Kerikeri-LLR flow from RTL to placed database
+# Makefile   Kerikeri-LLR flow from RTL to GDS
 # ====================================================================
 
 SHELL     := /bin/bash
@@ -14,6 +14,11 @@ NETLIST      := $(BUILD)/synth/$(TOP).v
 SCAN_DB      := $(BUILD)/scan/$(TOP).odb
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PLACE_DB     := $(BUILD)/place/$(TOP).odb
+STITCH_DB    := $(BUILD)/stitch/$(TOP).odb
+CTS_DB       := $(BUILD)/cts/$(TOP).odb
+ROUTE_DB     := $(BUILD)/route/$(TOP).odb
+FINAL_DB     := $(BUILD)/final/$(TOP).odb
+FINAL_GDS    := $(BUILD)/final/$(TOP).gds
 
 OPENROAD  := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS     := yosys
@@ -25,23 +30,28 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_C
                       EAST_PIN_PITCH NORTH_PIN_PITCH SOUTH_PIN_PITCH M7_STRAP_PITCH \
                       TOP_STRAP_PITCH CORRIDOR_COUNT MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
 PLACE_SETTINGS     := SDC PLACE_DENSITY PLACE_CORNERS SETUP_MARGIN_PS
+CTS_SETTINGS       := CTS_CORNERS CLOCK_PORTS CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER \
+                      TRUNK_BUFFER TRUNK_TAPS SLVT_CELLS HOLD_CELLS HOLD_MARGIN_PS
+ROUTE_SETTINGS     := ROUTE_LAYER_ADJUSTMENTS ROUTE_CORNERS RCX_RULES
+FINAL_SETTINGS     := FILL_CELLS KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
 
 export FLOW_HOME PLATFORM_DIR TOP TOP_PARAMS THREADS BUILD CLOCK_PERIOD_PS ABC_DELAY_PS \
        TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SITE LIBS_SS LIBS_TT LIBS_FF \
        SYNTH_UNITS SYNTH_COMB_LIBS SYNTH_DFF_LIB DONT_USE_CELLS \
        TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS \
        SCAN_ENABLE_PORT SCAN_TIE_GROUP $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS)
-export RTL_FILES
+export RTL_FILES $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth scan floorplan place check_floorplan signoff-early bench lane-test ingress-test clean-flow openroad-script FORCE
+.PHONY: all ci synth scan floorplan place stitch cts route final check_floorplan signoff-early bench lane-test ingress-test \
+        clean-flow openroad-script FORCE
 
 all: place check_floorplan signoff-early
 
 # Continuous integration: sources, bench and mutants, the lane test,
 # then the flow through placement with its own floorplan check and the
 # early sign-off. Every step runs, and the last line counts them.
-CI_STEPS := bench lane-test ingress-test reset-sim place check_floorplan check_resets check_vt signoff-early
+CI_STEPS := bench lane-test ingress-test reset-sim place check_floorplan check_resets check_vt check_scan signoff-early
 
 ci:
 	@passed=0; failed=0; \
@@ -57,6 +67,9 @@ synth:     $(NETLIST)
 scan:      $(SCAN_DB)
 floorplan: $(FLOORPLAN_DB)
 place:     $(PLACE_DB)
+cts:       $(CTS_DB)
+route:     $(ROUTE_DB)
+final:     $(FINAL_GDS)
 
 # ------------------------------------------------------------------
 # Stamps
@@ -128,6 +141,43 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha256
 	$(call run,$(OPENROAD) flow/place.tcl,place)
 
 # ------------------------------------------------------------------
+# Clock tree and post-tree repair
+# ------------------------------------------------------------------
+
+$(BUILD)/cts/inputs.sha256: $(STITCH_DB) FORCE
+	$(call stamp,$(STITCH_DB) $(SDC) flow/cts.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/clocks.tcl,\
+	  $(TOOLS) $(foreach setting,$(PLACE_SETTINGS) $(CTS_SETTINGS),$(setting)=$($(setting))))
+
+$(CTS_DB): $(BUILD)/cts/inputs.sha256
+	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+
+# ------------------------------------------------------------------
+# Global and detailed routing
+# ------------------------------------------------------------------
+
+$(BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(SDC) flow/route.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/clocks.tcl,\
+	  $(TOOLS) $(foreach setting,$(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS),$(setting)=$($(setting))))
+
+$(ROUTE_DB): $(BUILD)/route/inputs.sha256
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+
+# ------------------------------------------------------------------
+# Fill, final views and GDS
+# ------------------------------------------------------------------
+
+$(BUILD)/final/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/stream.py flow/lib/common.tcl,\
+	  $(TOOLS) $(shell klayout -v) $(foreach setting,$(FINAL_SETTINGS),$(setting)=$($(setting))))
+
+$(FINAL_DB): $(BUILD)/final/inputs.sha256
+	$(call run,$(OPENROAD) flow/final.tcl,final)
+
+$(FINAL_GDS): $(FINAL_DB)
+	$(call run,klayout -b -r flow/stream.py -rd top=$(TOP) -rd def_file=$(BUILD)/final/$(TOP).def \
+	  -rd gds_file=$@,stream)
+
+# ------------------------------------------------------------------
 # Checks on the placed database
 # ------------------------------------------------------------------
 
@@ -136,8 +186,10 @@ check_floorplan: $(PLACE_DB)
 	status=$$?; grep -E '^(PASS|FAIL|info|check_floorplan)' $(BUILD)/place/check_floorplan.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(BUILD)/place/check_floorplan.log; fi; exit $$status
 
-signoff-early: $(PLACE_DB)
-	signoff run signoff/$(TOP).toml --early $(PLACE_DB) --out build/signoff-early
+# The early run reads the stitched database, so the scan ports are
+# driven and the shift mode's paths are judged
+signoff-early: $(STITCH_DB)
+	signoff run signoff/$(TOP).toml --early $(STITCH_DB) --out build/signoff-early
 
 BENCH_CHECKS ?= lock,design,bench,mutants
 
@@ -180,3 +232,30 @@ check_resets check_vt: $(CHECK_DB)
 	env CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/$@.tcl > $$log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|info|$@)' $$log; \
 	if [ $$status -ne 0 ]; then tail -5 $$log; fi; exit $$status
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+STITCH_SETTINGS := SCAN_ENABLE_PORT SCAN_CHAIN_COUNT SCAN_LOCKUP_CELL SCAN_DOMAIN_ORDER SCAN_BAND_HEIGHT
+export $(STITCH_SETTINGS)
+
+.PHONY: stitch check_scan scan-shift
+
+stitch: $(STITCH_DB)
+
+$(BUILD)/stitch/inputs.sha256: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) flow/scan_stitch.tcl flow/lib/common.tcl,\
+	  $(TOOLS) $(foreach setting,$(STITCH_SETTINGS),$(setting)=$($(setting))))
+
+$(STITCH_DB): $(BUILD)/stitch/inputs.sha256
+	$(call run,env PLACED_DB=$(PLACE_DB) $(OPENROAD) flow/scan_stitch.tcl,stitch)
+
+check_scan: $(STITCH_DB)
+	@env CHECK_DB=$(STITCH_DB) SCAN_CHAIN_LIST=$(BUILD)/stitch/scan_chains.txt \
+	  $(OPENROAD) flow/check_scan.tcl > $(BUILD)/stitch/check_scan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|info|check_scan)' $(BUILD)/stitch/check_scan.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(BUILD)/stitch/check_scan.log; fi; exit $$status
+
+scan-shift: $(STITCH_DB)
+	tests/scan_shift/run_scan_shift.sh $(BUILD)/stitch/$(TOP).v $(BUILD)/stitch/scan_chains.txt $(BUILD)/scan_shift

@@ -66,6 +66,10 @@ MIN_BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_L A Y
 
 SCAN_ENABLE_PORT       := scan_en
 SCAN_TIE_GROUP         := 16
+SCAN_CHAIN_COUNT       := 16
+SCAN_LOCKUP_CELL       := DLLx1_ASAP7_75t_R
+SCAN_DOMAIN_ORDER      := ch0_rclk core_clk hclk ch1_rclk
+SCAN_BAND_HEIGHT       := 3.24
 
 # ------------------------------------------------------------------
 # Floorplan
@@ -112,3 +116,39 @@ SDC                    := constraints/func.sdc
 PLACE_DENSITY          := 0.60
 PLACE_CORNERS          := SS
 SETUP_MARGIN_PS        := 0
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+CTS_CORNERS            := SS FF
+CLOCK_PORTS            := core_clk ch0_rclk ch1_rclk hclk
+CLOCK_WIRE_LAYER       := M5
+CLOCK_BUFFERS          := BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+CLOCK_ROOT_BUFFER      := BUFx16f_ASAP7_75t_L
+TRUNK_BUFFER           := BUFx24_ASAP7_75t_L
+TRUNK_TAPS             := 8
+SLVT_CELLS             := *_ASAP7_75t_SL
+
+# Delay cells are freed for hold repair alone
+HOLD_CELLS             := HB*xp67_ASAP7_75t_*
+HOLD_MARGIN_PS         := 10
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the
+# detailed router
+ROUTE_LAYER_ADJUSTMENTS := M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20
+ROUTE_CORNERS           := SS FF
+RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ------------------------------------------------------------------
+# Fill and stream
+# ------------------------------------------------------------------
+
+FILL_CELLS             := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+KLAYOUT_TECH           := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS               := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY        := fakeram.* fakeregfile.*

@@ -10,27 +10,37 @@ Flow runs
 ======
 
 The runs of the flow are listed in the following table, in the order they
-were made. Timing is at SS with ideal clocks, 5% OCV and 3% setup
-uncertainty, and is an estimate where a path passes an SRAM. Hold, overflow
-and DRC have no figure until the clock tree and routing stages exist. Area
-is the cells' and macros' area after the last stage reached.
+were made. Timing is at SS with 5% OCV and 3% setup uncertainty, and is an
+estimate where a path passes an SRAM. Up to run 9 the clocks are ideal.
+From run 10 on they are propagated, hold is the worst of SS and FF, and
+the figures are those of the last stage reached, before repair for runs
+10a and 10b, which were stopped there. Area is the cells' and macros' area
+after the last stage reached.
 
-===  ====================================  =======  ========  ========  ====  ========  ===  ========
-Run  Netlist and change                    Stage    WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area um2
-===  ====================================  =======  ========  ========  ====  ========  ===  ========
-1    LANES = 4, 71,304 cells               synth    -         -         -     -         -    21,340
-2    LANES = 3, 57,717 cells               synth    -         -         -     -         -    19,582
-3    Earlier RTL, LANES = 4, 72,527 cells  place    -519.1    -283.0    -     -         -    23,545
-4    Run 3 with the dont-use list          place    -533.5    -145.0    -     -         -    23,789
-5    Run 3 buffered before placement       place    -424.0    -116.2    -     -         -    -
-6    Run 1 netlist, committed flow         place    -555.1    -143.4    -     -         -    23,548
-7    Run 6 at placement density 0.55       place    -553.2    -131.6    -     -         -    23,553
-8    Run 2 netlist, committed flow         place    -528.9    -111.1    -     -         -    21,486
-9a   Lane output register (80a0a5c)        place    -583.2    -181.5    -     -         -    -
-9b   Run 9a with repair_timing             place    -31.2     -0.33     -     -         -    -
-9    Pointer copies, repair_timing         place    -1.1      -0.001    -     -         -    22,441
+===  ====================================  ============  ========  ========  =======  ========  =========  ========
+Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hold ps  Overflow  DRC        Area um2
+===  ====================================  ============  ========  ========  =======  ========  =========  ========
+1    LANES = 4, 71,304 cells               synth         -         -         -        -         -          21,340
+2    LANES = 3, 57,717 cells               synth         -         -         -        -         -          19,582
+3    Earlier RTL, LANES = 4, 72,527 cells  place         -519.1    -283.0    -        -         -          23,545
+4    Run 3 with the dont-use list          place         -533.5    -145.0    -        -         -          23,789
+5    Run 3 buffered before placement       place         -424.0    -116.2    -        -         -          -
+6    Run 1 netlist, committed flow         place         -555.1    -143.4    -        -         -          23,548
+7    Run 6 at placement density 0.55       place         -553.2    -131.6    -        -         -          23,553
+8    Run 2 netlist, committed flow         place         -528.9    -111.1    -        -         -          21,486
+9a   Lane output register (80a0a5c)        place         -583.2    -181.5    -        -         -          -
+9b   Run 9a with repair_timing             place         -31.2     -0.33     -        -         -          -
+9    Pointer copies, repair_timing         place         -1.1      -0.001    -        -         -          22,441
      (7e0e1cd), 63,543 cells
-===  ====================================  =======  ========  ========  ====  ========  ===  ========
+10a  Run 9 placed, midline trunk, builder  cts           -202.6    -8.78     -283.1   -         -          -
+     finds its own roots
+10b  Run 10a with named roots              cts           -276.8    -23.90    -405.5   -         -          -
+10   Trunk in BUFx24                       global route  -42.8     -0.93     -12.5    0         -          23,256
+11   SLVT barred on the tree, committed    detailed      -52.6     -1.01     -14.3    0         stopped    23,238
+     flow                                  route
+12   Run 11 with the macros on M4          detailed      -46.7     -1.68     -34.6    0         open       -
+     tracks (scratch floorplan)            route
+===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
 =========
@@ -51,6 +61,11 @@ The runs that decided something are described in these records:
   each ``LANES`` value.
 - *Lane loop timing at placement* (runs 8 to 9): the lane loop's fanout and
   the fixes in the RTL and the placement stage.
+- *Clock trees and post-tree repair* (runs 10a to 11): the midline trunk,
+  the tree builder's roots, skew and insertion, and the hold buffers.
+- *Global and detailed routing* (runs 10 to 12): global routing without
+  overflow, detailed routing stopped at SRAM pins off the M4 tracks, and
+  a scratch floorplan with the pins on the tracks.
 
 The picture ``placement.png`` beside this table shows run 9 after repair,
 without the power grid, and ``placement_small.png`` is the same at a
@@ -80,3 +95,20 @@ minutes.
 Each stage reruns only when the hash of its inputs and settings changes. A
 second ``make place`` after touching every script and RTL file reran
 nothing, and a changed placement density reran only the placement.
+
+The clock tree and routing stages of run 11 took the times in the
+following table, on 8 threads.
+
+=============================  =========
+Step                           Time (s)
+=============================  =========
+Clock tree stage (``cts``)     203
+Pin access                     218
+Global route                   228
+Global-route timing reports    22
+Detailed route, to its stop    about 600
+=============================  =========
+
+Of the clock tree stage, the tree builder takes 35 s, setup repair 17 s
+and hold repair 68 s. The detailed router reached 20 GB in its first
+iteration.
