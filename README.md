@@ -17,46 +17,69 @@ west edge, the LLR table at the midline, and the three M7 corridors dark.
 
 ## Targets and results
 
-The design is **not signed off**. It has been built through global
-placement. Clock trees, scan stitching, routing, GDS and the full sign-off
-run are not done yet. The table gives each target of the specification
-against the latest measurement, with the run and commit behind it.
+The design is **not signed off**. The RTL, the testbench and the flow
+through placement and scan stitching are in place and pass in CI. The clock
+tree stage runs, global routing ends without overflow, and detailed routing,
+the GDS and the full sign-off run have not been reached yet. The table
+gives each target of the specification against the latest measurement, with
+the run and commit behind it.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Channel throughput | 792 words/us or more | 799.9 words/us | `signoff --only bench`, `test=workload`, a1cb579 | closed on RTL |
-| Read latency | 5 cycles, every request | assertion holds in all 11 runs | same | closed on RTL |
-| Testbench | all runs pass | 11 of 11 pass | same | closed on RTL |
+| Channel throughput | 792 words/us or more | 799.9 words/us | bench `test=workload`, d11ae8e | met on RTL |
+| Read latency | 5 cycles, every request | assertion holds in all 12 runs | bench, d11ae8e | met on RTL |
+| Testbench | every run passes | 12 of 12 | `signoff --only lock,design,bench,mutants`, d11ae8e | met on RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | same | met on RTL |
+| Coverage (from RTL freeze) | 90% lines and branches | 97.3% lines, 97.2% branches | same | met on RTL |
 | Size | `LANES` nearest 50,000 cells | 63,456 cells at 3 lanes | `runs/lanes_sizing.rst`, 7e0e1cd | set |
-| Utilization | 46% from synthesis | 45.65% (47.30% placed) | run 9, `make check_floorplan`, 7e0e1cd | closed |
-| Setup at SS, 5% OCV, `core_clk` | 0 ps (within 50 ps before routing) | -1.1 ps placed, ideal clocks | run 9, 7e0e1cd | open |
-| Setup at SS, `ch0_rclk`, `ch1_rclk` | 0 ps | +391.6, +394.1 ps placed | run 9, 7e0e1cd | open |
-| Setup at SS, `hclk` | 0 ps | +856.0 ps placed | run 9, 7e0e1cd | open |
-| Crossings, asynchronous inputs | at most 1.0 ns | +429.5 ps slack on 1.0 ns | run 9, 7e0e1cd | open |
-| Early sign-off (lock, taps, SDC, constraints, exceptions) | pass | PARTIAL, 5 of 5 checks pass | `make signoff-early`, 7e0e1cd | closed before routing |
-| Hold at SS, TT, FF, both modes | 0 ps | not run (no clock tree) | - | open |
-| Hold buffers | under 10% of cell area, by domain | not run | - | open |
-| Skew, insertion per tree | 80 ps, 350 ps | not run | - | open |
-| SLVT share | 28% of cells or fewer | not measured | - | open |
-| Scan chains | 16, within 5%, lockups | not stitched | - | open |
+| Utilization | 46% from synthesis | 45.65% (47.30% placed) | run 9, 7e0e1cd | met |
+| Setup at SS, 5% OCV, `core_clk`, placed | within 50 ps before routing | -1.1 ps, ideal clocks | run 9, 7e0e1cd | met before routing |
+| Setup at SS, after the clock tree | 0 ps | -0.1 ps `core_clk`; others positive | run 11, fcf2cd2 | open |
+| Setup at SS, global route | 0 ps | -52.6 ps `core_clk`, 74 endpoints | run 11, fcf2cd2 | open |
+| Hold at SS and FF, `func` | 0 ps | -1.3 ps at FF after the tree, -14.3 ps at global route | run 11, fcf2cd2 | open |
+| Hold, `shift` mode | 0 ps | not run after the tree | - | open |
+| Hold buffers | under 10% of cell area, by domain | 217.6 um2, 1.95% (by domain in `runs/clock_tree.rst`) | run 11, fcf2cd2 | open until routed |
+| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 206.5 ps, 274 to 481 ps at SS; channels 88, 87 ps skew | run 11, fcf2cd2 | missed |
+| SLVT share | 28% of cells or fewer | 0.22% placed | `make check_vt`, run 9 | open until routed |
+| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups, shift simulation passes | `make stitch check_scan scan-shift`, be02935 | met before the tree |
+| Early sign-off | pass | PARTIAL, 5 of 5 checks pass in both modes | `make signoff-early`, stitched database | met before routing |
 | Static IR drop | 2% per rail | not run | - | open |
-| DRC, LVS, antennas | clean | not run | - | open |
+| Routing, DRC, LVS | clean | detailed route not finished | run 12, scratch | open |
 | Full sign-off | SIGNOFF PASS | not run | - | open |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
-derate, so those figures are estimates. Placed timing uses ideal clocks and
-placement parasitics.
+derate, so those figures are estimates. Timing before the clock tree uses
+ideal clocks, and every figure so far uses placement or global-route
+parasitics, not extraction.
+
+## Open items
+
+- Detailed routing stopped on SRAM pins off the M4 tracks (run 11). The
+  floorplan now puts every SRAM pin on a track (commit cc5f5ed); a scratch
+  run with that change passed the failing point and had 6,785 violations at
+  80% of its second iteration when it was stopped.
+- The `core_clk` tree misses 80 ps of skew and 350 ps of insertion, and
+  both channel trees miss the skew limit at SS (`runs/clock_tree.rst`).
+- `scan_en` is one unbuffered net of about 13,000 pins, which shift mode
+  will find over its slew and capacitance limits.
+- Two mutants survive with a stated reason: one needs an AHB `hready` that
+  the protocol forbids, and one changes a read-enable term that only a
+  unit test sees (`tb/ingress_tb.sv` catches it). A second read-enable term
+  (`!slot0_valid`) is not caught by any test, and is believed to matter only
+  when two entries arrive in one cycle, which legal traffic never does.
+- Flat timing across a hierarchy does not apply, because the block is one
+  flat level.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of every unit, one module per file, and the clock, reset and SRAM wrappers |
-| `tb/` | Top-level testbench, lane-level testbench, model of `fakeregfile_64x64` |
+| `tb/` | Top-level testbench, lane and ingress unit testbenches, model of `fakeregfile_64x64` |
 | `model/` | Reference model and the generator of `tests/cases/` |
-| `tests/cases/` | Generated test pages, descriptors, beats and lane vectors |
+| `tests/` | Generated cases, four-state reset simulation, scan shift simulation, run scripts |
 | `constraints/` | SDC of the `func` and `shift` modes, in ps |
-| `flow/` | Tcl flow library, one script per stage, settings in `config.mk` |
+| `flow/` | Tcl flow library, one script per stage, settings in `config.mk`, own checks |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Runs table, run records, layout pictures |
@@ -65,22 +88,24 @@ placement parasitics.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), Yosys 0.69 with `read_slang`, OpenROAD, OpenSTA,
-Verilator 5, Python 3 and GNU make, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`. `build/` holds
-every output and is best made a link to a folder outside the checkout.
+Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
+`build/` holds every output and is best made a link to a folder outside the
+checkout.
 
 The test command is:
 
     make ci
 
-It runs `signoff run signoff/kerikeri_llr.toml --only lock,design,bench,mutants`,
-the lane-level test, the four-state reset simulation, the flow through global placement (synthesis, scan
-flop swap, floorplan, placement and repair), the project's floorplan check,
-and `signoff run --early` on the placed database, and ends with a line
-counting the steps passed and failed. `.ci/run` installs what it needs and
-calls it. Single stages are `make synth`, `make scan`, `make floorplan` and
-`make place`. A stage reruns only when the content of its inputs or settings
-changes.
+It runs `signoff run signoff/kerikeri_llr.toml --only
+lock,design,bench,mutants`, the lane and ingress unit tests, the four-state
+reset simulation, the flow through placement, the project's floorplan,
+reset-net and threshold-voltage checks, the scan stitch with its check, and
+`signoff run --early` on the stitched database. It ends with a line counting
+the steps passed and failed, and takes about 15 minutes. `.ci/run` installs
+what it needs and calls it.
 
-Flat timing across a hierarchy does not apply, because the block is one
-flat level.
+The stages are `make synth`, `scan`, `floorplan`, `place`, `stitch`, `cts`,
+`route` and `final`, each saving a database under `build/flow/`. A stage
+reruns only when the content of its inputs or settings changes. `make
+scan-shift` flushes a pattern through every chain of the stitched netlist.
