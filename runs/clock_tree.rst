@@ -142,10 +142,36 @@ In run 10 the stage followed hold buffers alone and filed 1,824 buffers
 whose first load is a logic gate under no clock. The split is now
 searched through the logic.
 
-4 Not checked
+4 Run 13, stitched chains
+========================
+
+Run 13 is the committed flow at commit fcf2cd2: the floorplan puts the
+SRAM pins on the M4 tracks, the scan chains are stitched after placement,
+and the tree is built on the stitched database. The figures after repair
+are given in the following table, late at SS and early at FF, registers
+only.
+
+==========  =======  =================  =========  =================  =========
+Clock       Sinks    SS late (ps)       SS skew    FF early (ps)      FF skew
+==========  =======  =================  =========  =================  =========
+core_clk    12,299   256.5 to 460.8     204.2      129.3 to 237.4     108.1
+ch0_rclk    249      164.5 to 253.0     88.5       74.9 to 116.1      41.2
+ch1_rclk    248      178.8 to 263.4     84.6       80.9 to 120.4      39.6
+hclk        117      179.4 to 240.6     61.2       82.3 to 108.9      26.6
+==========  =======  =================  =========  =================  =========
+
+Hold repair now also sees the scan inputs, which the chains connect to the
+previous flop's output. It added 6,025 buffers of 613.8 um2, 5.31% of the
+11,549 um2 of standard cells, of which 5,137 (524.2 um2) sit before
+``core_clk`` registers. Of the 5,985 delay cells, 3,891 drive a scan
+input directly, 524 a data input and the rest other delay cells or logic.
+After repair ``core_clk`` has -0.1 ps of setup at
+SS on one endpoint and -21.0 ps of hold at FF on 16 endpoints, and the
+other clocks pass. The hold misses and the skew are open.
+
+5 Not checked
 =============
 
-The shift mode, and with it the scan shift hops, was not timed: the
-chains are not stitched. Typical-corner skew and clock-pin slew were not
+The shift mode after the tree was not timed on its own. Typical-corner skew and clock-pin slew were not
 reported. The SRAM paths rest on their typical view with a 10% derate
 and are estimates.

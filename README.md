@@ -34,12 +34,12 @@ the run and commit behind it.
 | Size | `LANES` nearest 50,000 cells | 63,456 cells at 3 lanes | `runs/lanes_sizing.rst`, 7e0e1cd | set |
 | Utilization | 46% from synthesis | 45.65% (47.30% placed) | run 9, 7e0e1cd | met |
 | Setup at SS, 5% OCV, `core_clk`, placed | within 50 ps before routing | -1.1 ps, ideal clocks | run 9, 7e0e1cd | met before routing |
-| Setup at SS, after the clock tree | 0 ps | -0.1 ps `core_clk`; others positive | run 11, fcf2cd2 | open |
-| Setup at SS, global route | 0 ps | -52.6 ps `core_clk`, 74 endpoints | run 11, fcf2cd2 | open |
-| Hold at SS and FF, `func` | 0 ps | -1.3 ps at FF after the tree, -14.3 ps at global route | run 11, fcf2cd2 | open |
+| Setup at SS, after the clock tree | 0 ps | -0.1 ps `core_clk`; others positive | run 13, fcf2cd2 | open |
+| Setup at SS, global route | 0 ps | -52.6 ps `core_clk`, 74 endpoints (before stitching) | run 11, stage scripts of fcf2cd2 on run 9 | open |
+| Hold at SS and FF, `func` | 0 ps | -21.0 ps at FF after the tree, 16 endpoints | run 13, fcf2cd2 | open |
 | Hold, `shift` mode | 0 ps | not run after the tree | - | open |
-| Hold buffers | under 10% of cell area, by domain | 217.6 um2, 1.95% (by domain in `runs/clock_tree.rst`) | run 11, fcf2cd2 | open until routed |
-| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 206.5 ps, 274 to 481 ps at SS; channels 88, 87 ps skew | run 11, fcf2cd2 | missed |
+| Hold buffers | under 10% of cell area, by domain | 613.8 um2, 5.31%, scan hops included (by domain in `runs/clock_tree.rst`) | run 13, fcf2cd2 | open until routed |
+| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 204.2 ps, 257 to 461 ps at SS; channels 88.5, 84.6 ps skew | run 13, fcf2cd2 | missed |
 | SLVT share | 28% of cells or fewer | 0.22% placed | `make check_vt`, run 9 | open until routed |
 | Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups, shift simulation passes | `make stitch check_scan scan-shift`, be02935 | met before the tree |
 | Early sign-off | pass | PARTIAL, 5 of 5 checks pass in both modes | `make signoff-early`, stitched database | met before routing |
