@@ -40,6 +40,7 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      flow                                  route
 12   Run 11 with the macros on M4          detailed      -46.7     -1.68     -34.6    0         open       -
      tracks (scratch floorplan)            route
+13p  Macros on M4 tracks (fcf2cd2)         place         +3.5      0         -        -         -          -
 13   Stitched chains before the tree,      cts           -0.1      -0.0001   -21.0    -         -          -
      macros on tracks (fcf2cd2)
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========

@@ -33,7 +33,7 @@ the run and commit behind it.
 | Coverage (from RTL freeze) | 90% lines and branches | 97.3% lines, 97.2% branches | same | met on RTL |
 | Size | `LANES` nearest 50,000 cells | 63,456 cells at 3 lanes | `runs/lanes_sizing.rst`, 7e0e1cd | set |
 | Utilization | 46% from synthesis | 45.65% (47.30% placed) | run 9, 7e0e1cd | met |
-| Setup at SS, 5% OCV, `core_clk`, placed | within 50 ps before routing | -1.1 ps, ideal clocks | run 9, 7e0e1cd | met before routing |
+| Setup at SS, 5% OCV, `core_clk`, placed | within 50 ps before routing | +3.5 ps, ideal clocks | place stage of run 13, fcf2cd2 | met before routing |
 | Setup at SS, after the clock tree | 0 ps | -0.1 ps `core_clk`; others positive | run 13, fcf2cd2 | open |
 | Setup at SS, global route | 0 ps | -52.6 ps `core_clk`, 74 endpoints (before stitching) | run 11, stage scripts of fcf2cd2 on run 9 | open |
 | Hold at SS and FF, `func` | 0 ps | -21.0 ps at FF after the tree, 16 endpoints | run 13, fcf2cd2 | open |
