@@ -70,7 +70,7 @@ The runs that decided something are described in these records:
   overflow, detailed routing stopped at SRAM pins off the M4 tracks, and
   a scratch floorplan with the pins on the tracks.
 
-The picture ``placement.png`` beside this table shows run 9 after repair,
+The picture ``placement.png`` beside this table shows run 13 after repair,
 without the power grid, and ``placement_small.png`` is the same at a
 smaller size. The dark columns are the M7 corridors.
 

@@ -10,10 +10,11 @@ buffers per channel and serves the LDPC decoder's read port with one
 one flat level, `kerikeri_llr`, in ASAP7 with `core_clk` at 1.0 GHz, 19
 SRAM macros and about 63,000 cells.
 
-![Placed kerikeri_llr, run 9](runs/placement_small.png)
+![Placed kerikeri_llr, run 13](runs/placement_small.png)
 
-The placed block of run 9 (commit 7e0e1cd): banks in the east, FIFOs at the
-west edge, the LLR table at the midline, and the three M7 corridors dark.
+The placed block of run 13 (commit fcf2cd2): banks in the east, FIFOs at
+the west edge, the LLR table at the midline, and the three M7 corridors
+dark.
 
 ## Targets and results
 
