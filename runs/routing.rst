@@ -117,7 +117,19 @@ the later iterations repair. The second iteration had reached 80% with
 it, so its violation count, the fill, the GDS and the extracted timing are
 open.
 
-5 Not checked
+5 Run 13
+========
+
+Run 13, the committed flow at commit fcf2cd2 with the SRAM pins on the
+tracks and the chains stitched, routed globally without overflow (15.28% of
+the resources used, M2 25.95%, M3 29.42%). With global-route parasitics
+``core_clk`` misses setup by 41.5 ps at SS on 79 endpoints (1.10 ns in
+all), and hold by 13.2 ps at SS and 24.7 ps at FF on 282 endpoints; the
+other clocks pass. Its detailed route passed the point where run 11
+stopped, with 3,621 violations at 30% of the first iteration, and was
+still running when this record was written.
+
+6 Not checked
 =============
 
 No database of the repository's flow got past detailed routing, so the

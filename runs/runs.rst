@@ -41,7 +41,7 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
 12   Run 11 with the macros on M4          detailed      -46.7     -1.68     -34.6    0         open       -
      tracks (scratch floorplan)            route
 13p  Macros on M4 tracks (fcf2cd2)         place         +3.5      0         -        -         -          -
-13   Stitched chains before the tree,      cts           -0.1      -0.0001   -21.0    -         -          -
+13   Stitched chains before the tree,      global route  -41.5     -1.10     -24.7    0         running    -
      macros on tracks (fcf2cd2)
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 

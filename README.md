@@ -36,7 +36,7 @@ the run and commit behind it.
 | Utilization | 46% from synthesis | 45.65% (47.30% placed) | run 9, 7e0e1cd | met |
 | Setup at SS, 5% OCV, `core_clk`, placed | within 50 ps before routing | +3.5 ps, ideal clocks | place stage of run 13, fcf2cd2 | met before routing |
 | Setup at SS, after the clock tree | 0 ps | -0.1 ps `core_clk`; others positive | run 13, fcf2cd2 | open |
-| Setup at SS, global route | 0 ps | -52.6 ps `core_clk`, 74 endpoints (before stitching) | run 11, stage scripts of fcf2cd2 on run 9 | open |
+| Setup at SS, global route | 0 ps | -41.5 ps `core_clk`, 79 endpoints; hold -24.7 ps at FF | run 13, fcf2cd2 | open |
 | Hold at SS and FF, `func` | 0 ps | -21.0 ps at FF after the tree, 16 endpoints | run 13, fcf2cd2 | open |
 | Hold, `shift` mode | 0 ps | not run after the tree | - | open |
 | Hold buffers | under 10% of cell area, by domain | 613.8 um2, 5.31%, scan hops included (by domain in `runs/clock_tree.rst`) | run 13, fcf2cd2 | open until routed |
@@ -45,7 +45,7 @@ the run and commit behind it.
 | Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups, shift simulation passes | `make stitch check_scan scan-shift`, be02935 | met before the tree |
 | Early sign-off | pass | PARTIAL, 5 of 5 checks pass in both modes | `make signoff-early`, stitched database | met before routing |
 | Static IR drop | 2% per rail | not run | - | open |
-| Routing, DRC, LVS | clean | detailed route not finished | run 12, scratch | open |
+| Routing, DRC, LVS | clean | detailed route not finished | run 13 | open |
 | Full sign-off | SIGNOFF PASS | not run | - | open |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
@@ -56,9 +56,10 @@ parasitics, not extraction.
 ## Open items
 
 - Detailed routing stopped on SRAM pins off the M4 tracks (run 11). The
-  floorplan now puts every SRAM pin on a track (commit cc5f5ed); a scratch
-  run with that change passed the failing point and had 6,785 violations at
-  80% of its second iteration when it was stopped.
+  floorplan now puts every SRAM pin on a track (commit cc5f5ed), and the
+  detailed route of run 13 passed the failing point; it had not finished
+  when this table was written, so routing, DRC, LVS, IR drop and the GDS
+  have no figure yet.
 - The `core_clk` tree misses 80 ps of skew and 350 ps of insertion, and
   both channel trees miss the skew limit at SS (`runs/clock_tree.rst`).
 - `scan_en` is one unbuffered net of about 13,000 pins, which shift mode
