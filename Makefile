@@ -17,6 +17,7 @@ PLACE_DB     := $(BUILD)/place/$(TOP).odb
 STITCH_DB    := $(BUILD)/stitch/$(TOP).odb
 CTS_DB       := $(BUILD)/cts/$(TOP).odb
 ROUTE_DB     := $(BUILD)/route/$(TOP).odb
+ECO_DB       := $(BUILD)/eco/$(TOP).odb
 FINAL_DB     := $(BUILD)/final/$(TOP).odb
 FINAL_GDS    := $(BUILD)/final/$(TOP).gds
 
@@ -43,7 +44,7 @@ export FLOW_HOME PLATFORM_DIR TOP TOP_PARAMS THREADS BUILD CLOCK_PERIOD_PS ABC_D
 export RTL_FILES $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth scan floorplan place stitch cts route final check_floorplan signoff-early bench lane-test ingress-test \
+.PHONY: all ci synth scan floorplan place stitch cts route eco final check_floorplan signoff-early bench lane-test ingress-test \
         clean-flow openroad-script FORCE
 
 all: place check_floorplan signoff-early
@@ -69,6 +70,7 @@ floorplan: $(FLOORPLAN_DB)
 place:     $(PLACE_DB)
 cts:       $(CTS_DB)
 route:     $(ROUTE_DB)
+eco:       $(ECO_DB)
 final:     $(FINAL_GDS)
 
 # ------------------------------------------------------------------
@@ -163,11 +165,22 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 
 # ------------------------------------------------------------------
+# Timing repair on the routed database
+# ------------------------------------------------------------------
+
+$(BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(SDC) flow/eco.tcl flow/lib/common.tcl flow/lib/timing.tcl,\
+	  $(TOOLS) $(foreach setting,$(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS),$(setting)=$($(setting))))
+
+$(ECO_DB): $(BUILD)/eco/inputs.sha256
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+
+# ------------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------------
 
-$(BUILD)/final/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/stream.py flow/lib/common.tcl,\
+$(BUILD)/final/inputs.sha256: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) flow/final.tcl flow/stream.py flow/lib/common.tcl,\
 	  $(TOOLS) $(shell klayout -v) $(foreach setting,$(FINAL_SETTINGS),$(setting)=$($(setting))))
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha256
@@ -191,7 +204,7 @@ check_floorplan: $(PLACE_DB)
 signoff-early: $(STITCH_DB)
 	signoff run signoff/$(TOP).toml --early $(STITCH_DB) --out build/signoff-early
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run signoff/$(TOP).toml --only $(BENCH_CHECKS) -j $(THREADS)
@@ -209,6 +222,24 @@ clean-flow:
 # make openroad-script SCRIPT=path/to/script.tcl
 openroad-script:
 	$(OPENROAD) $(SCRIPT)
+
+# ------------------------------------------------------------------
+# IR-drop feed points
+# ------------------------------------------------------------------
+
+# The controller's bumps feed each rail every 50 um on the M9 straps.
+# The points follow the floorplan and are written into the sign-off
+# configuration's included file.
+FEED_POINT_PITCH   := 50
+POWER_SOURCES_FILE := signoff/$(TOP).power.toml
+
+.PHONY: power-sources
+
+power-sources: $(FLOORPLAN_DB)
+	env FEED_POINT_PITCH=$(FEED_POINT_PITCH) POWER_SOURCES_FILE=$(POWER_SOURCES_FILE) \
+	  $(OPENROAD) flow/power_sources.tcl > $(BUILD)/floorplan/power_sources.log 2>&1 || \
+	  { tail -5 $(BUILD)/floorplan/power_sources.log; exit 1; }
+	grep '^power_sources' $(BUILD)/floorplan/power_sources.log
 
 # ------------------------------------------------------------------
 # Reset and flavour checks
@@ -251,11 +282,48 @@ $(BUILD)/stitch/inputs.sha256: $(PLACE_DB) FORCE
 $(STITCH_DB): $(BUILD)/stitch/inputs.sha256
 	$(call run,env PLACED_DB=$(PLACE_DB) $(OPENROAD) flow/scan_stitch.tcl,stitch)
 
-check_scan: $(STITCH_DB)
-	@env CHECK_DB=$(STITCH_DB) SCAN_CHAIN_LIST=$(BUILD)/stitch/scan_chains.txt \
-	  $(OPENROAD) flow/check_scan.tcl > $(BUILD)/stitch/check_scan.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|info|check_scan)' $(BUILD)/stitch/check_scan.log; \
-	if [ $$status -ne 0 ]; then tail -5 $(BUILD)/stitch/check_scan.log; fi; exit $$status
+# The chains of the stitched database, or of a later one named by
+# SCAN_CHECK_DB and SCAN_NETLIST
+SCAN_CHECK_DB ?= $(STITCH_DB)
+SCAN_NETLIST  ?= $(BUILD)/stitch/$(TOP).v
 
-scan-shift: $(STITCH_DB)
-	tests/scan_shift/run_scan_shift.sh $(BUILD)/stitch/$(TOP).v $(BUILD)/stitch/scan_chains.txt $(BUILD)/scan_shift
+check_scan: $(SCAN_CHECK_DB)
+	@log=$(dir $(SCAN_CHECK_DB))check_scan.log; \
+	env CHECK_DB=$(SCAN_CHECK_DB) SCAN_CHAIN_LIST=$(BUILD)/stitch/scan_chains.txt \
+	  $(OPENROAD) flow/check_scan.tcl > $$log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|info|check_scan)' $$log; \
+	if [ $$status -ne 0 ]; then tail -5 $$log; fi; exit $$status
+
+scan-shift: $(SCAN_CHECK_DB)
+	tests/scan_shift/run_scan_shift.sh $(SCAN_NETLIST) $(BUILD)/stitch/scan_chains.txt \
+	  $(dir $(SCAN_CHECK_DB))scan_shift
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The level is built to GDS, the sign-off command judges both modes at
+# every corner, and the project's own checks run on the final database
+# and netlist. Every step runs, and the last line counts them.
+FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD)/eco/$(TOP).spef \
+                SCAN_CHECK_DB=$(FINAL_DB) SCAN_NETLIST=$(BUILD)/final/$(TOP).v
+SIGNOFF_STEPS := signoff-run check_clocks check_hold_buffers check_routing check_vt check_resets \
+                 check_scan scan-shift reset-sim-final
+
+.PHONY: signoff signoff-run reset-sim-final
+
+signoff: $(FINAL_GDS) power-sources
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(FINAL_CHECKS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+reset-sim-final: $(FINAL_GDS)
+	BUILD=$(BUILD)/final NETLIST=$(BUILD)/final/$(TOP).v tests/reset_sim/run.sh

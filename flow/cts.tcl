@@ -96,7 +96,7 @@ set midline   [expr {double([[$block getDieArea] dy]) / 2.0 / $dbu}]
 # it skips every net driven by one of its own (CTS-0105).
 insert_buffer -buffer_cell $::env(TRUNK_BUFFER) -load_pins [input_pins [$core_root getName]] \
   -location [list [expr {[$mux_box xMax] / double($dbu)}] $midline] \
-  -buffer_name clock_trunk_root -net_name clock_trunk
+  -buffer_name clock_trunk_root -net_name clock_trunk_net
 set trunk_root [inserted_buffer clock_trunk_root]
 set trunk_net  [[$trunk_root getFirstOutput] getNet]
 
@@ -117,7 +117,7 @@ set taps {}
 dict for {k pins} $strip_pins {
   set x [expr {$core_x0 + ($k + 0.5) * $strip}]
   insert_buffer -buffer_cell $::env(TRUNK_BUFFER) -load_pins $pins \
-    -location [list $x $midline] -buffer_name clock_tap_${k}_ -net_name clock_tap_${k}_
+    -location [list $x $midline] -buffer_name clock_tap_${k}_ -net_name clock_tap_net_${k}_
   lappend taps [inserted_buffer clock_tap_${k}_]
   puts [format "cts: tap %d at x %.1f um, %d sinks" $k $x [llength $pins]]
 }
@@ -258,6 +258,21 @@ report_to $report_dir/slack_before_repair.rpt {
   report_all_slacks $corners
 }
 log_elapsed tree_reports
+
+# ------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------
+
+# The stitch leaves scan_en as one net to every scan flop and clock
+# gate (13,162 pins). The functional SDC holds it at 0, and
+# repair_design leaves a held net alone, so it is buffered with the
+# hold lifted and the hold is then put back.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+repair_design
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+set scan_enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+puts "cts: $::env(SCAN_ENABLE_PORT) drives [llength [$scan_enable_net getITerms]] pins after buffering"
+log_elapsed repair_design
 
 # ------------------------------------------------------------------
 # Setup and hold repair

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] lib common.tcl]
 
-load_stage route
+load_stage eco
 
 set final_dir [stage_dir final]
 
@@ -24,6 +24,23 @@ require_supplies
 # ------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------
+
+# Verilog allows no cell and net of one name, and the netlist of the
+# sign-off checks is written from this database
+set block     [ord::get_db_block]
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set clashes {}
+foreach inst [$block getInsts] {
+  if {[dict exists $net_names [$inst getName]]} {
+    lappend clashes [$inst getName]
+  }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] cells share a name with a net, first [lrange $clashes 0 4]"
+}
 
 save_stage final
 write_def     $final_dir/$top.def

@@ -39,6 +39,51 @@ if {[catch {global_route -congestion_report_file $report_dir/congestion.rpt -ver
 }
 log_elapsed global_route
 
+estimate_parasitics -global_routing
+report_to $report_dir/global_route_slack_before_repair.rpt {
+  report_all_slacks $corners
+}
+
+# ------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------
+
+# The tree's repair saw placement estimates; the routes' detours and
+# layers move setup and hold by some tens of ps. Repair runs once more
+# here, and the moved cells' nets are routed again incrementally.
+set block [ord::get_db_block]
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+log_elapsed repair_design
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 5
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_dont_use $::env(HOLD_CELLS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+check_placement -verbose
+log_elapsed repair_timing
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair [$inst getName]]} {
+    lappend added $inst
+  }
+}
+report_to $report_dir/global_route_repair.rpt {
+  puts [format "cells added at global route: %d, %.2f um2" [llength $added] [instance_area $added]]
+}
+
 write_guides $report_dir/$top.guide
 
 estimate_parasitics -global_routing

@@ -2,7 +2,7 @@
 # kerikeri_llr.toml   sign-off configuration of the block
 # ------------------------------------------------------------------
 
-include = "signoff/kerikeri_llr.limits.toml"
+include = ["signoff/kerikeri_llr.limits.toml", "signoff/kerikeri_llr.power.toml"]
 design  = "design.json"
 
 [files]
