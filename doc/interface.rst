@@ -71,8 +71,8 @@ Port                Width  Dir  Function
 hclk                1      in   Fabric clock, 400 MHz
 hresetn             1      in   AHB reset, active low, asynchronous
 hsel                1      in
-haddr               12     in
-htrans              2      in
+haddr               12     in   Bits 1:0 not used
+htrans              2      in   Bit 1 only, SEQ is taken as NONSEQ
 hwrite              1      in
 hsize               3      in   Only 32-bit accesses (2) are accepted
 hburst              3      in   Not used, bursts are taken as single accesses

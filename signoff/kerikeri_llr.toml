@@ -79,3 +79,55 @@ reason = "scan chains and lockup latches are stitched after placement, and the R
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the next"
+
+# ------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst[*]", "hprot[*]"]
+reason = "AHB-Lite signals that the register file does not use: only word accesses are accepted, SEQ and NONSEQ transfers are taken alike as single transfers, and protection is not checked"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_channel[*].u_ingress.ack", "g_channel[*].u_ingress.cmd", "g_channel[*].u_ingress.req",
+          "g_channel[*].u_ingress.u_fifo.g_rd_gray_sync[*].u_sync.d",
+          "g_channel[*].u_ingress.u_fifo.g_wr_gray_sync[*].u_sync.d",
+          "u_regs.ack", "u_regs.req", "u_regs.g_status_sync[*].u_sync.d", "u_core_rst.retime2"]
+reason = "four-phase handshakes, Gray FIFO pointers, level status bits and the core reset state, each through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_channel[*].u_ingress.u_fifo.flags"]
+to     = ["g_channel[*].u_ingress.u_fifo.rd_flags"]
+reason = "FIFO word flags, read only at an address that the synchronized Gray write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.host_addr", "u_regs.host_wdata", "u_regs.host_write"]
+to     = ["u_regs.bridge_addr", "u_regs.bridge_wdata", "u_regs.bridge_write", "u_regs.core_addr"]
+reason = "bridge request, loaded on hclk while request and acknowledge are low, and captured on core_clk by a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_data"]
+to     = ["u_regs.hrdata"]
+reason = "bridge read data, loaded on core_clk before the acknowledge is raised, and taken on hclk by a clock gate that the synchronized acknowledge opens"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ch0_rst_n", "ch1_rst_n", "core_rst_n", "hresetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins into the two asynchronous stages of each reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["g_channel[*].u_ingress.held_data"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "a scan chain ends on a channel flop, and the controller leaves scan_out unread outside scan shift"
