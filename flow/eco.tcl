@@ -37,6 +37,24 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The tree's double-width rule leaves Rect Only markers where the wide
+# wires meet their vias on M4 and M5 (18 in run 15, all on the clock
+# ports and the trunk). Those nets keep double spacing at the default
+# width and are routed again.
+set wide_rule [$block findNonDefaultRule clock_trunk]
+set respaced {}
+if {$wide_rule ne "NULL"} {
+  create_ndr -name clock_trunk_spacing -spacing *2
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $wide_rule} {
+      assign_ndr -ndr clock_trunk_spacing -net [$net getName]
+      lappend respaced $net
+    }
+  }
+}
+puts "eco: [llength $respaced] nets moved to the spacing-only rule"
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 5
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
@@ -76,6 +94,9 @@ foreach inst $changed {
     }
   }
 }
+foreach net $respaced {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -90,7 +111,7 @@ log_elapsed global_route
 # Detailed route
 # ------------------------------------------------------------------
 
-if {[llength $changed]} {
+if {[dict size $touched]} {
   detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
   log_elapsed detailed_route
 }

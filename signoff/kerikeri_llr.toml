@@ -5,6 +5,10 @@
 include = ["signoff/kerikeri_llr.limits.toml", "signoff/kerikeri_llr.power.toml"]
 design  = "design.json"
 
+# The flat level has about 72,000 instances and 19 SRAMs, so every tool
+# gets three times its default time-out
+patience = 3
+
 [files]
 synth = "build/flow/synth/kerikeri_llr.v"
 odb   = "build/flow/final/kerikeri_llr.odb"

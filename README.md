@@ -100,14 +100,24 @@ The test command is:
     make ci
 
 It runs `signoff run signoff/kerikeri_llr.toml --only
-lock,design,bench,mutants`, the lane and ingress unit tests, the four-state
-reset simulation, the flow through placement, the project's floorplan,
-reset-net and threshold-voltage checks, the scan stitch with its check, and
-`signoff run --early` on the stitched database. It ends with a line counting
-the steps passed and failed, and takes about 15 minutes. `.ci/run` installs
-what it needs and calls it.
+lock,design,bench,coverage,mutants`, the lane and ingress unit tests, the
+four-state reset simulation, the flow through placement, the project's
+floorplan, reset-net and threshold-voltage checks, the scan stitch with its
+check, and `signoff run --early` on the stitched database. It ends with a
+line counting the steps passed and failed, and takes about 10 minutes.
+`.ci/run` installs what it needs and calls it.
 
 The stages are `make synth`, `scan`, `floorplan`, `place`, `stitch`, `cts`,
-`route` and `final`, each saving a database under `build/flow/`. A stage
-reruns only when the content of its inputs or settings changes. `make
-scan-shift` flushes a pattern through every chain of the stitched netlist.
+`route`, `eco` and `final`, each saving a database under `build/flow/`. A
+stage reruns only when the content of its inputs or settings changes.
+`make signoff` builds the level to GDS, runs `signoff run
+signoff/kerikeri_llr.toml` in both modes, and then the project's own checks
+on the final database and netlist: skew and insertion per tree at SS, TT
+and FF (`check_clocks`), hold-buffer area by domain and cause
+(`check_hold_buffers`), M7 corridors and utilization (`check_routing`), SLVT
+share (`check_vt`), reset nets (`check_resets`), scan chains and lockups
+(`check_scan`), the scan shift simulation (`scan-shift`) and the four-state
+reset simulation of the final netlist (`reset-sim-final`). A full build
+takes about two hours on 8 threads, most of it in detailed routing. `make
+power-sources` writes the IR-drop feed points, one per rail every 50 um on
+the M9 straps, into `signoff/kerikeri_llr.power.toml`.
