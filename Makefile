@@ -265,6 +265,39 @@ check_resets check_vt: $(CHECK_DB)
 	if [ $$status -ne 0 ]; then tail -5 $$log; fi; exit $$status
 
 # ------------------------------------------------------------------
+# Clock tree, hold buffer and routing checks
+# ------------------------------------------------------------------
+
+.PHONY: check_clocks check_hold_buffers check_routing
+
+# These take the database of their own stage unless CHECK_DB is given,
+# and the recipes name it $<. CHECK_SPEF, read by check_clocks, replaces
+# the placement estimate.
+stage_db = $(if $(filter file,$(origin CHECK_DB)),$(1),$(CHECK_DB))
+
+check_hold_buffers: $(call stage_db,$(CTS_DB))
+check_routing:      $(call stage_db,$(ROUTE_DB))
+
+check_hold_buffers check_routing:
+	@log=$(dir $<)$@.log; \
+	env CHECK_DB=$< $(OPENROAD) flow/$@.tcl > $$log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|info|$@)' $$log; \
+	if [ $$status -ne 0 ]; then tail -5 $$log; fi; exit $$status
+
+# One session a corner, since OpenSTA can mix the clock latencies of
+# corners loaded together
+CLOCK_CHECK_CORNERS ?= SS TT FF
+
+check_clocks: $(call stage_db,$(CTS_DB))
+	@log=$(dir $<)$@.log; failed=; : > $$log; \
+	for corner in $(CLOCK_CHECK_CORNERS); do \
+	  env CHECK_DB=$< CHECK_CORNER=$$corner $(OPENROAD) flow/$@.tcl >> $$log 2>&1 || failed="$$failed $$corner"; \
+	done; \
+	grep -E '^(PASS|FAIL|info|$@)' $$log; \
+	if [ -n "$$failed" ]; then tail -5 $$log; echo "$@: FAIL at$$failed" | tee -a $$log; exit 1; fi; \
+	echo "$@: PASS" | tee -a $$log
+
+# ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
@@ -322,8 +355,11 @@ signoff: $(FINAL_GDS) power-sources
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 reset-sim-final: $(FINAL_GDS)
 	BUILD=$(BUILD)/final NETLIST=$(BUILD)/final/$(TOP).v tests/reset_sim/run.sh

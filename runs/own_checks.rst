@@ -2,9 +2,9 @@
 .. own_checks.rst   project checks, each seen to fail once
 .. ====================================================================
 
-=====================================
+======================================
 Own checks and their deliberate faults
-=====================================
+======================================
 
 1 Checks
 ========
@@ -12,10 +12,12 @@ Own checks and their deliberate faults
 The project's own checks measure what the sign-off command does not. Each
 was run on the design and once on a copy broken on purpose, in a scratch
 folder, to see it fail. The runs on the design use the synthesized netlist
-and placed database of run 9 (commit 7e0e1cd).
+and placed database of run 9 (commit 7e0e1cd). The clock, hold buffer and
+routing checks use the tree and routed databases that the flow of commit
+5f391bc built, and the SPEF extracted from the routed one.
 
 ==================  ====================================  ==========================================
-Check               Result on run 9                       Deliberate fault and result
+Check               Result on the design                  Deliberate fault and result
 ==================  ====================================  ==========================================
 check_floorplan     PASS, 13 rules, utilization 45.65%    A bank turned the wrong way and a cell on a
                                                           macro: FAIL on both rules
@@ -33,6 +35,21 @@ check_vt            PASS, SLVT 0.22% of 67,687 cells,     Limit tightened to 0.1
                                                           ``flop_clock_flavours``
 lane test           BENCH PASS, 1.0055 cycles a code      One expected data bit or error flag changed
                                                           in a copy of the vectors: BENCH FAIL
+check_clocks        Routed, extracted: FAIL, core_clk     ``SKEW_LIMIT_PS=30`` on the tree database:
+                    skew 205.4, 155.0 and 128.4 ps at     FAIL on ``hclk`` at SS, TT and FF (61.2,
+                    SS, TT and FF, insertion 458.5 ps     42.3 and 33.0 ps); ``SKEW_LIMIT_PS=100``:
+                    at SS; ch0_rclk and ch1_rclk skew     refused, FAIL
+                    87.5 and 84.6 ps at SS; hclk at SS
+                    62.8 and 227.7 ps, PASS
+check_hold_buffers  Routed: PASS, 6,569 buffers, 669.18   ``HOLD_BUFFER_LIMIT_PCT=1``: FAIL on
+                    um2, 5.82% of 11,490.7 um2;           ``hold_area``; one buffer's output
+                    core_clk 5.40%, of it scan hops       disconnected in a copy of the tree
+                    3.63%                                 database: FAIL on ``domains``, 2 buffers
+                                                          unattributed
+check_routing       Routed: PASS, 12,783.6 um on M7,      A net with an M6 wire, a VIA67 and an M7
+                    none in the corridors, utilization    wire in the middle corridor and a VDD box
+                    37.09%; tree database: FAIL, not      on M7 there, in a copy of the routed
+                    routed                                database: FAIL, 3 shapes inside
 ==================  ====================================  ==========================================
 
 2 Notes
@@ -49,3 +66,27 @@ where they lie with their specify blocks removed in a run-time copy.
 ``check_vt`` counts cells of LEF class CORE, CORE_TIEHIGH and CORE_TIELOW,
 and leaves out taps, fill, decaps and macros. Before the clock tree its clock
 cells are only the four root multiplexers and the clock gates.
+
+``check_clocks`` runs one OpenROAD session a corner, because OpenSTA can
+mix the clock latencies of corners loaded together. Skew is the spread of
+the late arrivals at the register clock pins of one clock, and insertion
+is the latest arrival at a register or SRAM, from the clock's port. The
+SRAMs are listed apart and kept out of the skew, since they are clocked
+one buffer above the leaves on purpose. With ``CHECK_SPEF`` the check
+also fails when a driver on a clock network is missing from the SPEF.
+Without it the parasitics are estimated from placement. On the tree
+database the skews came within 2.2 ps and the insertions within 16 ps of
+those of the routed database with its SPEF.
+
+``check_hold_buffers`` follows each buffer named ``holdN`` forward through
+buffers and logic to its nearest endpoints. The buffer takes their clock,
+and its cause is the first of output port, SRAM input, scan hop (an ``SI``
+pin) and register data among them. Scan hops are 4,303 of the 6,569
+buffers, because the hold checks of the ``SI`` pins stay in the functional
+mode. The area counts cells of LEF class CORE and ties, without taps,
+fill and SRAMs.
+
+``check_routing`` takes utilization as the cells other than fill over the
+core less the macros and their halos, and fails it only on a database
+without placed cells. Its wire lengths by layer equal those that the
+detailed router reports.
