@@ -17,7 +17,8 @@ proc check {name passed detail} {
 
 set chain_count   16
 set spread_pct    5.0
-set lockup_cells  DLLx1_ASAP7_75t_*
+# The stitch places DLLx1, and timing repair may size a lockup up
+set lockup_cells  DLLx*_ASAP7_75t_*
 
 proc is_scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
