@@ -90,3 +90,11 @@ fill and SRAMs.
 core less the macros and their halos, and fails it only on a database
 without placed cells. Its wire lengths by layer equal those that the
 detailed router reports.
+
+The four-state reset simulation first failed on a netlist written from
+the routed database of run 15 for two reasons. The taps had no model, and
+``scan_out`` was unknown in every cycle, because after stitching it
+carries the last flop of each chain, which holds data and has no reset.
+The netlist run now reads the kit's models of physical-only cells, and
+``scan_out`` is no longer counted as a control output. With seven outputs
+the simulation passes on that netlist, and on the RTL as before.

@@ -12,7 +12,7 @@ module reset_sim_tb;
 
   localparam int RESET_CYCLES   = 8;
   localparam int CHECK_CYCLES   = 1000;
-  localparam int OUTPUTS        = 8;
+  localparam int OUTPUTS        = 7;
 
   // Release falls between clock edges, away from every domain's edge
   localparam int RELEASE_OFFSET = 137;
@@ -181,9 +181,11 @@ module reset_sim_tb;
 
   // Outputs of every domain change only on rising edges, and no period
   // is shorter than core_clk's, so a sample at each falling edge of
-  // core_clk sees every value that they take.
+  // core_clk sees every value that they take. scan_out is left out,
+  // since in a stitched netlist it carries the last flop of each chain,
+  // which holds data and has no reset.
   string names [OUTPUTS] = '{"ch0_almost_full", "ch1_almost_full", "llr_rsp_valid", "cw_valid",
-                              "hreadyout", "hresp", "irq", "scan_out"};
+                              "hreadyout", "hresp", "irq"};
 
   logic [OUTPUTS-1:0] unknown;
   logic [OUTPUTS-1:0] reported = '0;
@@ -192,7 +194,7 @@ module reset_sim_tb;
 
   always @(negedge core_clk) begin
     if (checking) begin
-      unknown = {$isunknown(scan_out), $isunknown(irq), $isunknown(hresp), $isunknown(hreadyout),
+      unknown = {$isunknown(irq), $isunknown(hresp), $isunknown(hreadyout),
                  $isunknown(cw_valid), $isunknown(llr_rsp_valid), $isunknown(ch1_almost_full),
                  $isunknown(ch0_almost_full)};
       for (int i = 0; i < OUTPUTS; i++) begin

@@ -58,7 +58,7 @@ if [ -n "$NETLIST" ]; then
       sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$OUT/${name}_R.v" > "$OUT/${name}_$flavour.v"
     done
   done
-  DESIGN="$OUT/asap7sc7p5t_*.v $NETLIST"
+  DESIGN="$OUT/asap7sc7p5t_*.v $MODELS/stdcell/empty.v $NETLIST"
 
 else
 
