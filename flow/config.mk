@@ -148,7 +148,7 @@ RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
 # Fill and stream
 # ------------------------------------------------------------------
 
-FILL_CELLS             := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+FILL_CELLS             := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 KLAYOUT_TECH           := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS               := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY        := fakeram.* fakeregfile.*

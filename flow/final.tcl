@@ -13,7 +13,8 @@ set final_dir [stage_dir final]
 # ------------------------------------------------------------------
 
 # Plain fillers only, since decap cells placed after routing can break
-# spacing to the wires on M1
+# spacing to the wires on M1. Each flavour's cells need the filler of
+# their own implant (DPL-0050 with RVT fillers alone).
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 log_elapsed fill
@@ -44,7 +45,9 @@ if {[llength $clashes]} {
 
 save_stage final
 write_def     $final_dir/$top.def
-write_verilog $final_dir/$top.v
+# Fillers of every flavour, since each flavour's rows need their own
+# implant; the netlist leaves them out
+write_verilog -remove_cells $::env(FILL_CELLS) $final_dir/$top.v
 log_elapsed views
 
 report_to $final_dir/design.rpt {
