@@ -111,7 +111,21 @@ log_elapsed global_route
 # Detailed route
 # ------------------------------------------------------------------
 
+# A detailed route over the old wires stopped with DRT-1231 on a pin
+# beside a new cell, on a net that was not touched. Every signal wire is
+# therefore removed, and the router works again from the guides, which
+# the untouched nets keep from the route stage.
 if {[dict size $touched]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "net [$net getName] has no routing guide"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
   log_elapsed detailed_route
 }
