@@ -43,6 +43,8 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
 13p  Macros on M4 tracks (fcf2cd2)         place         +3.5      0         -        -         -          -
 13   Stitched chains before the tree,      global route  -41.5     -1.10     -24.7    0         running    -
      macros on tracks (fcf2cd2)
+15   Run 13 stitched, repair at global     sign-off      +9.8      0         -157.6   0         0          23,597
+     route, ECO stage (b9a4a83)                                            (shift)
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -66,10 +68,15 @@ The runs that decided something are described in these records:
   the fixes in the RTL and the placement stage.
 - *Clock trees and post-tree repair* (runs 10a to 11): the midline trunk,
   the tree builder's roots, skew and insertion, and the hold buffers.
+- *First pass to GDS, run 15* (run 15): repair at global route, the ECO
+  stage, the full sign-off run and the project's checks on the final
+  database.
 - *Global and detailed routing* (runs 10 to 12): global routing without
   overflow, detailed routing stopped at SRAM pins off the M4 tracks, and
   a scratch floorplan with the pins on the tracks.
 
+The picture ``routed.png`` shows run 15 after detailed routing, before
+the ECO stage, and ``routed_small.png`` is the same at a smaller size.
 The picture ``placement.png`` beside this table shows run 13 after repair,
 without the power grid, and ``placement_small.png`` is the same at a
 smaller size. The dark columns are the M7 corridors.

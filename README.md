@@ -10,67 +10,76 @@ buffers per channel and serves the LDPC decoder's read port with one
 one flat level, `kerikeri_llr`, in ASAP7 with `core_clk` at 1.0 GHz, 19
 SRAM macros and about 63,000 cells.
 
-![Placed kerikeri_llr, run 13](runs/placement_small.png)
+![Routed kerikeri_llr, run 15](runs/routed_small.png)
 
-The placed block of run 13 (commit fcf2cd2): banks in the east, FIFOs at
+The routed block of run 15 (commit b9a4a83): banks in the east, FIFOs at
 the west edge, the LLR table at the midline, and the three M7 corridors
 dark.
 
 ## Targets and results
 
-The design is **not signed off**. The RTL, the testbench and the flow
-through placement and scan stitching are in place and pass in CI. The clock
-tree stage runs, global routing ends without overflow, and detailed routing,
-the GDS and the full sign-off run have not been reached yet. The table
-gives each target of the specification against the latest measurement, with
-the run and commit behind it.
+The design is **not signed off**. Run 15 reached GDS, and one `make
+signoff` run gave a full verdict in both modes: `SIGNOFF FAIL`, with 23
+checks passed and electrical, slack, ir, clocks and sdc failing, each
+miss listed in `signoff/pending`. The RTL is frozen (section below). The
+table gives each target against the latest measurement, with the run and
+commit behind it. Figures of run 15 are sign-off's unless a project check
+is named.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Channel throughput | 792 words/us or more | 799.9 words/us | bench `test=workload`, d11ae8e | met on RTL |
-| Read latency | 5 cycles, every request | assertion holds in all 12 runs | bench, d11ae8e | met on RTL |
-| Testbench | every run passes | 12 of 12 | `signoff --only lock,design,bench,mutants`, d11ae8e | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | same | met on RTL |
-| Coverage (from RTL freeze) | 90% lines and branches | 97.3% lines, 97.2% branches | same | met on RTL |
-| Size | `LANES` nearest 50,000 cells | 63,456 cells at 3 lanes | `runs/lanes_sizing.rst`, 7e0e1cd | set |
-| Utilization | 46% from synthesis | 45.65% (47.30% placed) | run 9, 7e0e1cd | met |
-| Setup at SS, 5% OCV, `core_clk`, placed | within 50 ps before routing | +3.5 ps, ideal clocks | place stage of run 13, fcf2cd2 | met before routing |
-| Setup at SS, after the clock tree | 0 ps | -0.1 ps `core_clk`; others positive | run 13, fcf2cd2 | open |
-| Setup at SS, global route | 0 ps | -41.5 ps `core_clk`, 79 endpoints; hold -24.7 ps at FF | run 13, fcf2cd2 | open |
-| Hold at SS and FF, `func` | 0 ps | -21.0 ps at FF after the tree, 16 endpoints | run 13, fcf2cd2 | open |
-| Hold, `shift` mode | 0 ps | not run after the tree | - | open |
-| Hold buffers | under 10% of cell area, by domain | 613.8 um2, 5.31%, scan hops included (by domain in `runs/clock_tree.rst`) | run 13, fcf2cd2 | open until routed |
-| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 204.2 ps, 257 to 461 ps at SS; channels 88.5, 84.6 ps skew | run 13, fcf2cd2 | missed |
-| SLVT share | 28% of cells or fewer | 0.22% placed | `make check_vt`, run 9 | open until routed |
-| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups, shift simulation passes | `make stitch check_scan scan-shift`, be02935 | met before the tree |
-| Early sign-off | pass | PARTIAL, 5 of 5 checks pass in both modes | `make signoff-early`, stitched database | met before routing |
-| Static IR drop | 2% per rail | not run | - | open |
-| Routing, DRC, LVS | clean | detailed route not finished | run 13 | open |
-| Full sign-off | SIGNOFF PASS | not run | - | open |
+| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 15, b9a4a83 | met |
+| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 of 12; 30 of 30 and 18 of 20; 97.3% lines, 97.2% branches | sign-off, run 15, b9a4a83 | met |
+| Gate-level, equivalence, RTL match | pass | pass on synthesized and final netlists | sign-off, run 15, b9a4a83 | met |
+| Crossings, structure | pass | pass, 8 schemes, 10 unread AHB inputs listed | sign-off, run 15, b9a4a83 | met |
+| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes, 76,360 placed | run 15, b9a4a83 | set |
+| Setup at SS, 5% OCV, `func` | 0 ps | +9.8 ps | sign-off, run 15, b9a4a83 | met |
+| Hold at SS, TT, FF, `func` | 0 ps | +7.4, +9.2, +2.0 ps | sign-off, run 15, b9a4a83 | met |
+| Hold, `shift` | 0 ps | -157.6 ps at SS, 63 endpoints (bridge paths) | sign-off, run 15, b9a4a83 | missed |
+| Slew and capacitance | Liberty's limits | 1,665 `SE` pins over 320 ps, worst 618 ps | sign-off, run 15, b9a4a83 | missed |
+| Port registers near mean clock arrival | 50 ps | 113 ps at SS, 36 of 319 `core_clk` port registers | sign-off, run 15, b9a4a83 | missed |
+| Clock-pin slew at TT | 60 ps | 72.6 ps on 10 pins | sign-off, run 15, b9a4a83 | missed |
+| Shift port budgets against mean arrival | specification's | input 0.044 to 3.54 ns, output 0.456 to 4.46 ns | sign-off, run 15, b9a4a83 | missed |
+| Hold buffers | under 10% of cell area, by domain | 719.9 um2, 6.24%; `core_clk` 5.81%, channels 0.19 and 0.18%, `hclk` 0.06% | `check_hold_buffers`, run 15 | met |
+| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 213.7 ps, 460.8 ps at SS; `ch0_rclk` 88.0, `ch1_rclk` 85.0 ps at SS; `hclk` 62.3 ps, 224.0 ps | `check_clocks`, run 15 | missed |
+| SLVT share | 28% of cells or fewer | 0.21% | `check_vt`, run 15 | met |
+| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 15 | met |
+| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 15 | met |
+| M7 corridors | no block wire inside | 0 shapes inside, 12,740 um of M7 outside | `check_routing`, run 15 | met |
+| Utilization | 46% from synthesis | 45.65% sized; 37.25% of core less macros after routing | run 15 | met |
+| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | sign-off, run 15, b9a4a83 | met |
+| Static IR drop | 2% per rail | VDD 7.48%, VSS 8.66%, feed points every 50 um on M9 | sign-off, run 15, b9a4a83 | missed |
+| Power | none | 123.5 mW on the workload, 102.2 mW in SRAMs | sign-off, run 15, b9a4a83 | reported |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 5 checks on the pending list | `make signoff`, run 15 | open |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
-derate, so those figures are estimates. Timing before the clock tree uses
-ideal clocks, and every figure so far uses placement or global-route
-parasitics, not extraction.
+derate, so those figures are estimates, as are SRAM power and IR drop.
+The DRC deck ran on 107 of the die's 532 windows, as the command draws
+them. Flat timing across a hierarchy does not apply, because the block is
+one flat level.
+
+## RTL freeze
+
+The RTL is frozen at its state of commit 3696e5d, unchanged since then and
+through run 15. The runs of this pass asked for no RTL change. A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Open items
 
-- Detailed routing stopped on SRAM pins off the M4 tracks (run 11). The
-  floorplan now puts every SRAM pin on a track (commit cc5f5ed), and the
-  detailed route of run 13 passed the failing point; it had not finished
-  when this table was written, so routing, DRC, LVS, IR drop and the GDS
-  have no figure yet.
-- The `core_clk` tree misses 80 ps of skew and 350 ps of insertion, and
-  both channel trees miss the skew limit at SS (`runs/clock_tree.rst`).
-- `scan_en` is one unbuffered net of about 13,000 pins, which shift mode
-  will find over its slew and capacitance limits.
+- The misses of run 15 and their causes are in `signoff/pending` and the
+  record of run 15 in `runs/`. The fixes that follow from them (repair of
+  `scan_en` after routing, hold repair with the shift mode loaded, a
+  denser core grid, a `core_clk` tree with gated and ungated registers at
+  one depth, shift port delays against the mean arrival) have not been run.
 - Two mutants survive with a stated reason: one needs an AHB `hready` that
   the protocol forbids, and one changes a read-enable term that only a
   unit test sees (`tb/ingress_tb.sv` catches it). A second read-enable term
-  (`!slot0_valid`) is not caught by any test, and is believed to matter only
-  when two entries arrive in one cycle, which legal traffic never does.
-- Flat timing across a hierarchy does not apply, because the block is one
-  flat level.
+  (`!slot0_valid`) is not caught by any test.
+- No test sends a start flag exactly at a segment boundary or a truncation
+  inside segment 107.
+- `check_floorplan` reads placed databases only; on a routed one it stops
+  with an error.
 
 ## Layout of the repository
 
