@@ -82,6 +82,9 @@ CORE_UTILIZATION       := 50
 ASPECT_RATIO           := 1.5
 CORE_MARGIN            := 2.16
 MACRO_HALO             := 2.16
+# The core grid's keep-out around the macros, two rows less than the
+# placement halo, so that the rails at the halo's edge reach M5
+PDN_MACRO_HALO         := 1.62
 TAP_CELL               := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE           := 25
 
@@ -137,6 +140,14 @@ TRUNK_BUFFER           := BUFx24_ASAP7_75t_L
 TRUNK_TAPS             := 8
 CLOCK_CLUSTER_SIZE     := 64
 CLOCK_LEAF_BUFFER      := BUFx4_ASAP7_75t_R
+# Input ports reach the logic through a buffer of their own
+PORT_BUFFER            := BUFx4_ASAP7_75t_R
+# The test clock's chains on the scan side of the shorter domains'
+# clock_mux, which bring them to the core tree's mean arrival in shift
+SCAN_CLOCK_PORT        := scan_clk
+CLOCK_MUX_SCAN_PIN     := B1
+SCAN_CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_R
+SCAN_CLOCK_DELAY_LIMIT := 24
 SLVT_CELLS             := *_ASAP7_75t_SL
 
 # Delay cells are freed for hold repair alone

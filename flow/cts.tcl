@@ -26,6 +26,42 @@ set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
 set report_dir [stage_dir cts]
 
 # ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Every input port but the clocks reaches the logic through a buffer of
+# its own beside the pin. The scan stitch has just tied the scan inputs
+# to their chains' first flops, so the buffers go in here, ahead of the
+# tree. Ports held by case analysis (test_mode, scan_en) get theirs
+# the same way, since insert_buffer does not read the constraints.
+set port_buffer_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  if {[$bterm getName] in [concat $::env(CLOCK_PORTS) $::env(SCAN_CLOCK_PORT)]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered || [llength $loads] == 0} continue
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $loads \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name port_buffer_${port_buffer_count}_ -net_name port_net_${port_buffer_count}_
+  incr port_buffer_count
+}
+puts "cts: $port_buffer_count input ports given a port buffer"
+
+# ------------------------------------------------------------------
 # Tree roots
 # ------------------------------------------------------------------
 

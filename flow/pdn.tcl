@@ -83,10 +83,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAM grid
 # ------------------------------------------------------------------
 
-# The macros' supply pins are M4 bars, reached from the M5 straps
+# The macros' supply pins are M4 bars, reached from the M5 straps. The
+# core grid stops PDN_MACRO_HALO from each macro, two rows inside the
+# placement halo: at the placement halo itself, the rail on the edge of
+# the last row next to a macro pair got no via stack to M5 over 43 um.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} \
-  -orient {R0 R180 MX MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
+  -orient {R0 R180 MX MY} -halo [lrepeat 4 $::env(PDN_MACRO_HALO)]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
