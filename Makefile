@@ -304,6 +304,19 @@ check_clocks: $(call stage_db,$(CTS_DB))
 	if [ -n "$$failed" ]; then tail -5 $$log; echo "$@: FAIL at$$failed" | tee -a $$log; exit 1; fi; \
 	echo "$@: PASS" | tee -a $$log
 
+# Clock latency to the port registers of each port group at SS, TT and
+# FF, and the hold slack of each input group, for the controller top's
+# balancing. It reads the extracted parasitics (CHECK_SPEF).
+.PHONY: port-latency
+port-latency: $(call stage_db,$(FINAL_DB))
+	@log=$(dir $<)$@.log; failed=; : > $$log; \
+	for corner in $(CLOCK_CHECK_CORNERS); do \
+	  env CHECK_DB=$< CHECK_CORNER=$$corner $(OPENROAD) flow/port_latency.tcl >> $$log 2>&1 || failed="$$failed $$corner"; \
+	done; \
+	grep -E '^(PASS|FAIL|info|port_latency)' $$log; \
+	if [ -n "$$failed" ]; then tail -5 $$log; echo "$@: FAIL at$$failed" | tee -a $$log; exit 1; fi; \
+	echo "$@: PASS" | tee -a $$log
+
 # ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
@@ -347,7 +360,7 @@ scan-shift: $(SCAN_CHECK_DB)
 # and netlist. Every step runs, and the last line counts them.
 FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD)/eco/$(TOP).spef \
                 SCAN_CHECK_DB=$(FINAL_DB) SCAN_NETLIST=$(BUILD)/final/$(TOP).v
-SIGNOFF_STEPS := signoff-run views check_timing_model check_floorplan check_clocks check_hold_buffers check_routing check_vt \
+SIGNOFF_STEPS := signoff-run views check_timing_model check_floorplan check_clocks port-latency check_hold_buffers check_routing check_vt \
                  check_resets check_scan scan-shift reset-sim-final
 
 .PHONY: signoff signoff-run reset-sim-final

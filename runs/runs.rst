@@ -48,6 +48,8 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
 16   Spec outline, grid to budget,         sign-off      -147.0    -0.22     +1.6     0         25 (M9     23,616
      leaf buffers, shift hold repair                                                            width)
      (8f2691a)
+17   Test clock balanced, port buffers,    sign-off      -4.3      -0.004    +6.0     0         0          23,624
+     grid at the halo edge (c89cc8a)
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -88,8 +90,11 @@ The runs that decided something are described in these records:
 - *Run 16, closure of run 15's misses* (run 16): the sign-off verdict, the
   causes of the new misses, the macro power and the hold buffers on scan
   hops.
+- *Run 17, closure of run 16's misses* (run 17): the test clock's balance
+  across domains in shift, port buffers, the core grid at the macro halo,
+  the sign-off verdict and the causes of the three remaining misses.
 
-The picture ``routed.png`` shows run 16 after detailed routing, before
+The picture ``routed.png`` shows run 17 after detailed routing, before
 the ECO stage, and ``routed_small.png`` is the same at a smaller size.
 The picture ``placement.png`` beside this table shows run 13 after repair,
 without the power grid, and ``placement_small.png`` is the same at a

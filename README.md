@@ -10,80 +10,77 @@ buffers per channel and serves the LDPC decoder's read port with one
 one flat level, `kerikeri_llr`, in ASAP7 with `core_clk` at 1.0 GHz, 19
 SRAM macros and about 63,000 cells, on a 177.12 x 265.68 um outline.
 
-![Routed kerikeri_llr, run 16](runs/routed_small.png)
+![Routed kerikeri_llr, run 17](runs/routed_small.png)
 
-The routed block of run 16 (commit 8f2691a): banks in the east, FIFOs at
+The routed block of run 17 (commit c89cc8a): banks in the east, FIFOs at
 the west edge, the LLR table at the midline, and the three M7 corridors
 dark.
 
 ## Targets and results
 
-The design is **not signed off**. Run 16 reached GDS from commit 8f2691a,
-and its `make signoff` gave `SIGNOFF FAIL` with 22 checks passed. It
-failed on drc, slack, electrical and sdc, and left ir and clocks open on
-the pending list; the sdc failure is only its two pending rows that now
-pass, since removed. Three flow fixes were committed after the run and
-have not been run to GDS (section below). The table gives each target
-against the latest measurement, with the run and commit behind it. Figures
-are sign-off's unless a project check is named.
+The design is **not signed off**. Run 17 reached GDS from commit c89cc8a,
+and its `make signoff` gave `SIGNOFF FAIL` with 23 checks passed. What
+still misses is the slew of 61 pins at SS, setup at SS by 4.3 ps on one
+endpoint, six `core_clk` port registers more than 50 ps from the mean
+arrival, and the `core_clk` tree's skew and insertion. The ir, drc and
+clocks checks also failed on pending rows whose items now pass; those rows
+were removed. The table gives each target against the latest measurement,
+with the run and commit behind it. Figures are sign-off's unless a project
+check is named.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 16, 8f2691a | met |
-| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 19 of 19 items; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 16, 8f2691a | met |
-| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 16, 8f2691a | met |
-| Crossings, structure | pass | pass | sign-off, run 16, 8f2691a | met |
-| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 16, 8f2691a | met |
-| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 16, 8f2691a | set |
-| Setup at SS, 5% OCV, `func` | 0 ps | -147.0 ps, 3 endpoints (shift hold buffers on a FIFO flag mux) | sign-off, run 16, 8f2691a | missed |
-| Hold at SS, TT, FF, `func` | 0 ps | +1.9, +7.1, +2.8 ps | sign-off, run 16, 8f2691a | met |
-| Hold, `shift` | 0 ps | +1.9, +7.1, +1.6 ps | sign-off, run 16, 8f2691a | met |
-| Slew and capacitance | Liberty's limits | 419 pins over 320 ps at SS, worst 543 ps, on the `test_mode` net | sign-off, run 16, 8f2691a | missed |
-| Port buffers | a buffer at each switching port | 40 ports without | sign-off, run 16, 8f2691a | missed |
-| Port registers near mean clock arrival | 50 ps | 61.7 ps at SS, 14 of 319 `core_clk` port registers | sign-off, run 16, 8f2691a | missed |
-| Clock-pin slew at TT | 60 ps | 60.6 ps on 3 pins | sign-off, run 16, 8f2691a | missed |
-| Shift port budgets against mean arrival | specification's | pass | sign-off, run 16, 8f2691a | met |
-| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 180.7 ps and 457.3 ps at SS, 102.4 ps at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (61.4, 31.6, 27.4 ps at SS) | `check_clocks`, run 16 | missed |
-| Hold buffers | under 10% of cell area, by domain and cause | 709.0 um2, 6.13%; `core_clk` 5.52% (scan hops 3.74%), channels 0.25% each, `hclk` 0.10% | `check_hold_buffers`, run 16 | met |
-| SLVT share | 28% of cells or fewer | 0.31% | `check_vt`, run 16 | met |
-| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 16 | met |
-| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 16 | met |
-| M7 corridors | no block wire inside | 0 shapes inside, 17,881 um of M7 outside | `check_routing`, run 16 | met |
-| Routing, LVS | clean | 0 router violations; LVS passes | sign-off, run 16, 8f2691a | met |
-| DRC | clean | 25 M9.W.5 markers (5 um M9 straps, limit 2 um) | sign-off, run 16, 8f2691a | missed |
-| Static IR drop | 2% per rail | VDD within 2%, VSS 2.54% at a trunk tap below a bank | sign-off, run 16, 8f2691a | missed |
-| Macro power | at or above the specification's | every bank 2.83 mW or more, FIFOs 4.99 mW, table 2.82 mW | sign-off `power`, run 16 | met |
-| Power | none | 79.6 mW on the workload, 58.2 mW in SRAMs | sign-off, run 16, 8f2691a | reported |
-| Timing models | within 1 ps of the flat block | 72 figures pass at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 16 final database | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `make signoff`, run 16 | open |
+| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 17, c89cc8a | met |
+| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 17, c89cc8a | met |
+| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 17, c89cc8a | met |
+| Crossings, structure | pass | pass | sign-off, run 17, c89cc8a | met |
+| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 17, c89cc8a | met |
+| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 17, c89cc8a | set |
+| Setup at SS, 5% OCV, `func` | 0 ps | -4.3 ps, 1 endpoint (a lane's output clock gate enable) | sign-off, run 17, c89cc8a | missed |
+| Hold at SS, TT, FF, `func` | 0 ps | +15.4, +15.1, +6.0 ps | sign-off, run 17, c89cc8a | met |
+| Hold, `shift` | 0 ps | +15.7, +15.1, +6.0 ps | sign-off, run 17, c89cc8a | met |
+| Slew and capacitance | Liberty's limits | 61 pins over 320 ps at SS, worst 367 ps; 1 pin at TT, 327.5 ps; capacitance passes | sign-off, run 17, c89cc8a | missed |
+| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 17, c89cc8a | met |
+| Port registers near mean clock arrival | 50 ps | 53.9 ps at SS, 6 of 319 `core_clk` port registers; channels and `hclk` pass | sign-off, run 17, c89cc8a | missed |
+| Clock-pin slew at TT | 60 ps | 58.8 ps | sign-off, run 17, c89cc8a | met |
+| Shift port budgets against mean arrival | specification's | pass | sign-off, run 17, c89cc8a | met |
+| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 167.4 ps and 442.1 ps at SS, 99.6 ps at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (60.1, 29.9, 26.8 ps at SS) | `check_clocks`, run 17 | missed |
+| Hold buffers | under 10% of cell area, by domain and cause | 671.5 um2, 5.80%; `core_clk` 5.19% (scan hops 3.76%), channels 0.25% each, `hclk` 0.11% | `check_hold_buffers`, run 17 | met |
+| SLVT share | 28% of cells or fewer | 0.28% | `check_vt`, run 17 | met |
+| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 17 | met |
+| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 17 | met |
+| M7 corridors | no block wire inside | 0 shapes inside, 17,821 um of M7 outside | `check_routing`, run 17 | met |
+| Routing, LVS | clean | 0 router violations; LVS passes | sign-off, run 17, c89cc8a | met |
+| DRC | clean | pass | sign-off, run 17, c89cc8a | met |
+| Static IR drop | 2% per rail | VDD 1.04%, VSS 1.09%, both at the channel 1 FIFO | sign-off, run 17, c89cc8a | met |
+| Macro power | at or above the specification's | pass | sign-off `power`, run 17 | met |
+| Power | none | 79.7 mW on the workload | sign-off, run 17, c89cc8a | reported |
+| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 17 final database | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `make signoff`, run 17 | open |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
 derate, so those figures are estimates, as are SRAM power and IR drop.
-The DRC deck ran on 98 of the die's 486 windows, as the command draws
-them. `check_floorplan`, the views and the timing model check were added
-to `make signoff` after run 16 and ran on its final database separately.
+`make port-latency` was added after run 17 and ran on its final database
+separately.
 
 ## RTL freeze
 
 The RTL is frozen at its state of commit 3696e5d, unchanged since then and
-through run 16. The runs of this pass asked for no RTL change. A later RTL
+through run 17. The runs of this pass asked for no RTL change. A later RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit.
 
 ## Open items
 
-- The misses of run 16 and their causes are in `signoff/pending` and the
-  record of run 16 in `runs/`.
-- Committed after run 16 and not yet run to GDS: M9 straps at 2 um every
-  6 um (the DRC miss) with the feed points renewed, the `test_mode` tree
-  repaired with its case analysis lifted (the slew miss), and
-  `check_floorplan`, `make views` and `make check_timing_model` in `make
-  signoff`. CI passes on them through placement.
-- Not yet addressed: the setup miss needs `scan_clk` balanced at the
-  channel and AHB clock multiplexers, so that shift needs no hold buffers
-  on crossings; the ports need buffers; the VSS drop needs the trunk taps
-  kept off rows whose rail lacks via stacks; the `core_clk` tree misses
-  skew and insertion after fifteen variants (record of the tree rework).
+- The misses of run 17 and their causes are in `signoff/pending` and the
+  record of run 17 in `runs/`.
+- Committed after run 17 and not yet run to sign-off: the ECO stage
+  repairs with a 20% slew and capacitance margin and a 25 ps setup
+  margin, since its full reroute changes every net's route after the
+  repair (the slew and setup misses).
+- The `core_clk` tree misses skew and insertion after fifteen variants
+  (record of the tree rework), and six port registers in the mapper sit
+  more than 50 ps from the mean arrival as a result.
 - Release 1.0 has not been made, since the block is not signed off.
 - Two mutants survive with a stated reason: one needs an AHB `hready` that
   the protocol forbids, and one changes a read-enable term that only a
@@ -137,10 +134,10 @@ and FF (`check_clocks`), hold-buffer area by domain and cause
 share (`check_vt`), reset nets (`check_resets`), scan chains and lockups
 (`check_scan`), the scan shift simulation (`scan-shift`), the four-state
 reset simulation of the final netlist (`reset-sim-final`), the floorplan
-check on the final database (`check_floorplan`), and the hand-off views
-with their model check. Run 16 took about 3 hours from the tree stage
-on 8 threads, two detailed routes of about an hour each and 25 minutes of
-sign-off among them. `make
+check on the final database (`check_floorplan`), clock latency to the port
+registers (`port-latency`), and the hand-off views with their model check.
+Run 17 took about 3 hours from the tree stage on 8 threads, two detailed
+routes of 55 minutes each and 25 minutes of sign-off among them. `make
 power-sources` writes the IR-drop feed points, one per rail every 50 um on
 the M9 straps, into `signoff/kerikeri_llr.power.toml`.
 
