@@ -16,6 +16,15 @@ timing model for each corner and its constraints for the ``func`` and
 the center of the east edge, the AHB port on the north edge and the test ports
 on the south edge.
 
+The copies may be placed in R0, MX, MY or R180. Rotations by 90 degrees
+are not allowed, since they would turn the gates' poly. The M7 corridors
+lie at the same x in every allowed orientation, since they are spaced
+evenly across the width, and the M8 and M9 strap pairs are centred on the
+core, so a mirrored copy keeps its straps on the same tracks with the
+order of VDD and VSS within each pair swapped. R0 and MX keep the channel
+ports on the west edge, towards the PHYs; MY and R180 put them on the
+east edge. The timing model does not depend on the orientation.
+
 2 Clocks and resets
 ===================
 
@@ -28,6 +37,69 @@ Every reset input is asynchronous and active low. The block's flops have
 synchronous resets behind a reset synchronizer in each domain, so the PHYs and
 the controller must run their clocks for at least 8 cycles while a reset of
 their domain is asserted.
+
+2.1 Clock latency at the ports
+------------------------------
+
+The following table gives the clock latency to the port registers of each
+port group, the registers that capture from its inputs or launch to its
+outputs, as the late arrival of the rising edge from the clock pin, with
+the SDC's 5% late derate on the clock path and extracted parasitics. It
+comes from ``make port-latency`` on the final database of run 17 (commit
+c89cc8a); run 17 is not signed off. The controller balances its clocks to
+the mean, and the spread within each group is part of the block's port
+budget. The timing models state the same insertion as clock tree paths.
+
+=========  ===============  =========  ======================  ======================  ======================
+Clock      Ports            Registers  SS min / mean / max ps  TT min / mean / max ps  FF min / mean / max ps
+=========  ===============  =========  ======================  ======================  ======================
+ch0_rclk   ``ch0_*``        38         212.3 / 223.1 / 227.9   152.2 / 159.0 / 163.4   118.9 / 123.8 / 127.8
+ch1_rclk   ``ch1_*``        38         221.0 / 223.6 / 226.6   157.0 / 159.4 / 162.5   121.7 / 123.9 / 126.8
+core_clk   ``llr_*, cw_*``  304        332.5 / 408.8 / 441.8   242.4 / 307.9 / 323.1   192.0 / 251.5 / 266.7
+hclk       ``h*, irq``      89         136.3 / 210.4 / 227.3    95.3 / 147.7 / 160.0    73.5 / 114.2 / 124.2
+=========  ===============  =========  ======================  ======================  ======================
+
+The channel inputs are budgeted with a 60 ps minimum delay from the PHY's
+clock edge at the pin. Against the channel trees' insertion above, that
+minimum leaves the hold slack in the following table on the worst channel
+input path, from the same run; it is the margin that the PHY's own hold
+variation and the controller's skew between a channel's clock and data
+wires may take. The other groups are given for comparison, against their
+own minimum input delays.
+
+=========  ===============  ========  ========  ========
+Clock      Inputs           SS (ps)   TT (ps)   FF (ps)
+=========  ===============  ========  ========  ========
+ch0_rclk   ``ch0_*``        15.4      18.3      19.9
+ch1_rclk   ``ch1_*``        22.7      21.7      22.2
+core_clk   ``llr_*, cw_*``  39.6      28.8      15.8
+hclk       ``h*``           67.0      40.1      26.7
+=========  ===============  ========  ========  ========
+
+2.2 Test controls and scan
+--------------------------
+
+``test_mode`` is static: 0 in function and 1 in test. At 1 it selects
+``scan_clk`` at the clock multiplexer of every tree and releases the first
+two stages of every reset synchronizer, so that the resets come from the
+scan chains. The controller ties it low in function. ``scan_en`` selects
+the scan input of every scan flop and forces every clock gate on; it is
+0 in function and in capture. Both are held by case analysis in the
+constraints of the ``func`` mode.
+
+``scan_clk`` reaches the four trees through their multiplexers. The
+channel and AHB trees are shorter than the core tree, so a chain of
+buffers on the scan side of their multiplexers brings each of them to the
+core tree's mean arrival in shift (5, 4 and 6 buffers for ``ch0_rclk``,
+``ch1_rclk`` and ``hclk`` in run 17). The functional clocks do not pass
+these chains.
+
+The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, k from 0 to 15,
+with 806 or 807 flops each (12,902 in all), and a lockup latch at each of
+the 3 hops between trees. The first two stages of the 8 reset
+synchronizers are off the chains. The chain order is written by the
+stitch into ``scan_chains.txt`` beside the stitched database, and ``make
+scan-shift`` flushes a pattern through every chain of the final netlist.
 
 3 Routing resources
 ===================
@@ -63,21 +135,21 @@ controller must feed the block at that spacing or closer. The 2% is the
 block's own share, so the controller's drop to the feed points adds to it
 and must be budgeted at the top.
 
-The power and drop of run 16 (commit 8f2691a), from the sign-off run at TT
+The power and drop of run 17 (commit c89cc8a), from the sign-off run at TT
 on the functional workload, are given in the following table. The figures
 rest on the SRAMs' typical-only Liberty views and are estimates. The block
-is not signed off, and run 16 had 5 um M9 straps, which the flow has since
-narrowed to 2 um.
+is not signed off. The clock figure is the power of the 2,315 cells on the
+clock networks, and both drops are at the channel 1 FIFO.
 
 =====================================  ===================
-Figure                                 Run 16
+Figure                                 Run 17
 =====================================  ===================
-Power in ``func``                      79.6 mW
+Power in ``func``                      79.7 mW
 Of which macros                        58.2 mW
 Of which clock                         6.8 mW
 Leakage                                2.5 mW
-Static drop, VDD                       within 2%
-Static drop, VSS                       2.54% (17.8 mV)
+Static drop, VDD                       1.04% (7.3 mV)
+Static drop, VSS                       1.09% (7.6 mV)
 =====================================  ===================
 
 Power in ``shift`` was not measured.
@@ -143,3 +215,36 @@ port delays of the interface specification, with no derate and no driver.
 The east and north delays count there from the clock edge at the pin,
 while the specification counts them from the mean arrival at the block's
 registers, which is later by the clock insertion of the model.
+
+7 Hold buffers
+==============
+
+Hold buffers by clock domain and cause, from ``check_hold_buffers`` on the
+final database of run 17 (commit c89cc8a), are given in the following
+table. A buffer belongs to the domain of the endpoints that it reaches,
+and a buffer whose endpoints lie in two domains is a shift crossing of
+both. Scan hops are the paths between neighbours on a chain; shift
+crossings are repaired in the ``shift`` mode alone. Shares are of the
+standard-cell area, 11,568.6 um2 without taps, fill and SRAMs. The limit
+is 10%.
+
+========================  ===============  =======  ========  =======
+Domain                    Cause            Buffers  um2       Share
+========================  ===============  =======  ========  =======
+ch0_rclk                  SRAM input       62       6.33      0.05%
+ch0_rclk                  register data    121      12.35     0.11%
+ch0_rclk                  scan hop         99       10.10     0.09%
+ch1_rclk                  SRAM input       65       6.63      0.06%
+ch1_rclk                  register data    121      12.35     0.11%
+ch1_rclk                  scan hop         94       9.59      0.08%
+core_clk                  SRAM input       262      26.74     0.23%
+core_clk                  register data    1,362    139.01    1.20%
+core_clk                  scan hop         4,259    434.67    3.76%
+hclk                      register data    105      10.72     0.09%
+hclk                      scan hop         18       1.84      0.02%
+ch0_rclk and core_clk     shift crossing   5        0.51      0.00%
+ch1_rclk and core_clk     shift crossing   5        0.51      0.00%
+core_clk and hclk         shift crossing   1        0.10      0.00%
+All                                        6,579    671.45    5.80%
+========================  ===============  =======  ========  =======
+
