@@ -656,6 +656,14 @@ each clock root and holds every reset inactive. ``scan_en`` selects the scan
 path of every flop and forces every clock gate on. In ``func`` both are 0,
 and in ``shift`` both are 1.
 
+In ``shift`` the one tester clock reaches flops of four trees of different
+insertion. The flow balances them at the tree stage with a chain of buffers
+on the scan side of the ``clock_mux`` of each shorter tree (``ch0_rclk``,
+``ch1_rclk``, ``hclk``), sized so that each domain's mean arrival in shift
+equals the ``core_clk`` tree's. Hold repair in ``shift`` then mends the
+remaining spread only, and puts no delay on the core side of the
+crossings, where ``core_clk`` paths share the logic.
+
 4.3 Resets
 ----------
 
