@@ -162,11 +162,6 @@ HOLD_MARGIN_PS         := 10
 # detailed router
 ROUTE_LAYER_ADJUSTMENTS := M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 ROUTE_CORNERS           := SS FF
-
-# Margins of the routed ECO's repair, against the change of every route
-# in its full reroute
-ECO_SLEW_MARGIN_PCT     := 20
-ECO_SETUP_MARGIN_PS     := 25
 RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ------------------------------------------------------------------

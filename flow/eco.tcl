@@ -38,16 +38,12 @@ foreach inst [$block getInsts] {
 
 # The scan enable and test_mode trees are repaired with their
 # functional hold lifted, since repair leaves a held net alone.
-# The ECO's routing rebuilds every signal wire, so the routes that this
-# repair reads are not the ones that sign-off extracts. In run 17 the
-# rerouted design had 61 slew misses at SS, worst 367 ps against 320, and
-# lost 24 ps of setup on one path. Repair keeps margins against both.
 unset_case_analysis [get_ports "$::env(SCAN_ENABLE_PORT) test_mode"]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+repair_design
 set_case_analysis 0 [get_ports "$::env(SCAN_ENABLE_PORT) test_mode"]
 log_elapsed repair_design
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 5
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 5
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set_dont_use $::env(HOLD_CELLS)
