@@ -18,6 +18,7 @@ STITCH_DB    := $(BUILD)/stitch/$(TOP).odb
 CTS_DB       := $(BUILD)/cts/$(TOP).odb
 ROUTE_DB     := $(BUILD)/route/$(TOP).odb
 ECO_DB       := $(BUILD)/eco/$(TOP).odb
+ECO_VT_DB    := $(BUILD)/eco_vt/$(TOP).odb
 FINAL_DB     := $(BUILD)/final/$(TOP).odb
 FINAL_GDS    := $(BUILD)/final/$(TOP).gds
 
@@ -35,6 +36,7 @@ CTS_SETTINGS       := CTS_CORNERS CLOCK_PORTS CLOCK_WIRE_LAYER CLOCK_BUFFERS CLO
                       TRUNK_BUFFER TRUNK_TAPS CLOCK_CLUSTER_SIZE CLOCK_LEAF_BUFFER SLVT_CELLS HOLD_CELLS HOLD_MARGIN_PS \
                       PORT_BUFFER SCAN_CLOCK_PORT CLOCK_MUX_SCAN_PIN SCAN_CLOCK_DELAY_BUFFER SCAN_CLOCK_DELAY_LIMIT
 ROUTE_SETTINGS     := ROUTE_LAYER_ADJUSTMENTS ROUTE_CORNERS RCX_RULES
+ECO_VT_SETTINGS    := ECO_VT_SETUP_MARGIN_PS ECO_VT_ROUNDS
 FINAL_SETTINGS     := FILL_CELLS KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
 
 export FLOW_HOME PLATFORM_DIR TOP TOP_PARAMS THREADS BUILD CLOCK_PERIOD_PS ABC_DELAY_PS \
@@ -42,10 +44,10 @@ export FLOW_HOME PLATFORM_DIR TOP TOP_PARAMS THREADS BUILD CLOCK_PERIOD_PS ABC_D
        SYNTH_UNITS SYNTH_COMB_LIBS SYNTH_DFF_LIB DONT_USE_CELLS \
        TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS \
        SCAN_ENABLE_PORT SCAN_TIE_GROUP $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS)
-export RTL_FILES $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
+export RTL_FILES $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(ECO_VT_SETTINGS)
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth scan floorplan place stitch cts route eco final check_floorplan signoff-early bench lane-test ingress-test \
+.PHONY: all ci synth scan floorplan place stitch cts route eco eco_vt final check_floorplan signoff-early bench lane-test ingress-test \
         clean-flow openroad-script FORCE
 
 all: place check_floorplan signoff-early
@@ -72,6 +74,7 @@ place:     $(PLACE_DB)
 cts:       $(CTS_DB)
 route:     $(ROUTE_DB)
 eco:       $(ECO_DB)
+eco_vt:    $(ECO_VT_DB)
 final:     $(FINAL_GDS)
 
 # ------------------------------------------------------------------
@@ -182,11 +185,24 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	$(call run,$(OPENROAD) flow/eco_route.tcl,eco_route)
 
 # ------------------------------------------------------------------
+# Threshold-voltage swaps on the routed database
+# ------------------------------------------------------------------
+
+# The last setup misses are closed by swapping logic cells on the
+# failing paths to their SLVT twin, which keeps every wire
+$(BUILD)/eco_vt/inputs.sha256: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) $(BUILD)/eco/$(TOP).spef $(SDC) flow/eco_vt.tcl flow/lib/common.tcl flow/lib/timing.tcl,\
+	  $(TOOLS) $(foreach setting,$(ROUTE_SETTINGS) $(ECO_VT_SETTINGS),$(setting)=$($(setting))))
+
+$(ECO_VT_DB): $(BUILD)/eco_vt/inputs.sha256
+	$(call run,$(OPENROAD) flow/eco_vt.tcl,eco_vt)
+
+# ------------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------------
 
-$(BUILD)/final/inputs.sha256: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) flow/final.tcl flow/stream.py flow/lib/common.tcl,\
+$(BUILD)/final/inputs.sha256: $(ECO_VT_DB) FORCE
+	$(call stamp,$(ECO_VT_DB) flow/final.tcl flow/stream.py flow/lib/common.tcl,\
 	  $(TOOLS) $(shell klayout -v) $(foreach setting,$(FINAL_SETTINGS),$(setting)=$($(setting))))
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha256

@@ -162,6 +162,11 @@ HOLD_MARGIN_PS         := 10
 # detailed router
 ROUTE_LAYER_ADJUSTMENTS := M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 ROUTE_CORNERS           := SS FF
+
+# Swaps to SLVT on the routed database go on until the worst setup at the
+# slow corner reaches the margin, one failing path a round
+ECO_VT_SETUP_MARGIN_PS  := 5
+ECO_VT_ROUNDS           := 20
 RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ------------------------------------------------------------------
