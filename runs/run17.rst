@@ -1,10 +1,10 @@
 .. ====================================================================
-.. run17.rst   run 17 to GDS and its sign-off verdict
+.. run17.rst   runs 17 to 19 to GDS and their sign-off verdicts
 .. ====================================================================
 
-=====================================
-Run 17, closure of run 16's misses
-=====================================
+=============================================
+Runs 17 to 19, closure of run 16's misses
+=============================================
 
 1 Run
 =====
@@ -146,3 +146,49 @@ Check                      State  Figure
 ``make port-latency`` was written after this run and ran on its final
 database with its parasitics, at each corner. Its figures are in the
 integration notes. Run without the parasitics, it failed, as it should.
+
+5 Run 18, margins in the ECO's repair
+=====================================
+
+Run 18 started from run 17's routed database, in a build folder of its
+own, with the ECO's ``repair_design`` given a 20% slew and capacitance
+margin and its setup repair a 25 ps margin (commit fa3d7c2). The ECO
+repaired 252 slew misses (365 buffers on 198 nets, 81 cells resized),
+brought the worst setup to +25.3 ps on its own estimate, and added 396 hold
+buffers. After the full reroute the sign-off run gave:
+
+::
+
+  FAIL  electrical   7 of 14 items passed
+        fail slew/func/SS: 5 pins over; worst ...tail_data[51]$_DFF_P_/SI 0.383 ns (at most 0.32)
+  FAIL  slack        32 of 39 items passed
+        fail hold/func/SS: -0.004096 ns (at least 0), u_mapper.g_cell[44].sense_index[0]$_DFF_P_/QN to
+             g_channel[1].u_crossbar.bank_wr_data[102]$_DFF_P_/SI; 1 of 27351 endpoints miss
+        fail setup/func/SS: -0.01524 ns (at least 0), ... to g_channel[1].g_lane[1].u_lane.u_output_gate.u_icg/ENA
+
+The margins took the slew misses from 61 to 5, but the same clock gate
+enable missed setup by 15.2 ps, and one scan hop missed hold by 4.1 ps
+at SS, 0.9 ps at FF, in both modes. The full reroute moves a single path
+by more than either margin. The sign-off run was stopped after these
+checks, to free the machine for run 19, so its other checks were not
+run. The margins were taken out of the flow again (commit b773028), since
+a hold miss is the one class that had closed, and they are recorded here
+for the next ECO rework.
+
+6 Run 19, SLVT swaps on the routed database
+===========================================
+
+Run 19 adds an ECO stage of its own, ``eco_vt``, between the ECO and the
+final stage, and reuses run 17's routed and ECO databases. It swaps logic
+cells to their SLVT twin, which has the same footprint and pins, so no wire
+changes and the ECO's extraction stands:
+
+- while the worst setup path at SS is below 5 ps, every logic cell on it
+  that is not a flop, latch, clock gate or clock-network cell;
+- for each pin over its slew limit at SS, the driver of its net.
+
+A swap that makes setup or hold worse is taken back. On run 17's ECO
+database the stage took setup from -4.3 to +11.9 ps at SS (12 cells on the
+clock gate enable path) and the slew misses at SS from 61 to 15 (21
+drivers), with hold unchanged (+6.0 ps at FF). The 15 misses left are
+driven by flops or by cells whose swap cost setup or hold.

@@ -50,6 +50,8 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      (8f2691a)
 17   Test clock balanced, port buffers,    sign-off      -4.3      -0.004    +6.0     0         0          23,624
      grid at the halo edge (c89cc8a)
+18   Run 17 with ECO repair margins        sign-off,     -15.2     -0.015    -4.1     0         -          -
+     (fa3d7c2)                             stopped
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -90,9 +92,10 @@ The runs that decided something are described in these records:
 - *Run 16, closure of run 15's misses* (run 16): the sign-off verdict, the
   causes of the new misses, the macro power and the hold buffers on scan
   hops.
-- *Run 17, closure of run 16's misses* (run 17): the test clock's balance
-  across domains in shift, port buffers, the core grid at the macro halo,
-  the sign-off verdict and the causes of the three remaining misses.
+- *Runs 17 to 19, closure of run 16's misses* (runs 17 to 19): the test
+  clock's balance across domains in shift, port buffers, the core grid at
+  the macro halo, margins in the ECO's repair, SLVT swaps on the routed
+  database, the sign-off verdicts and the causes of the remaining misses.
 
 The picture ``routed.png`` shows run 17 after detailed routing, before
 the ECO stage, and ``routed_small.png`` is the same at a smaller size.
