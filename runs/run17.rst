@@ -192,3 +192,28 @@ database the stage took setup from -4.3 to +11.9 ps at SS (12 cells on the
 clock gate enable path) and the slew misses at SS from 61 to 15 (21
 drivers), with hold unchanged (+6.0 ps at FF). The 15 misses left are
 driven by flops or by cells whose swap cost setup or hold.
+
+The sign-off run of run 19 gave these lines:
+
+::
+
+  OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 15 pins over; worst _106066_/A 0.3338 ns (at most 0.32)
+        fail slew/shift/SS: 17 pins over; worst scan_clk_delay_ch1_rclk_0_9350/A 0.3403 ns (at most 0.32)
+  FAIL  slack        39 of 40 items passed
+        fail pending/setup/func/*: nothing fails under the pending row ...: remove the row
+  OPEN  clocks       18 of 19 items passed
+        fail port_skew/func/SS/core_clk: 0.053857 ns (at most 0.05); 6 of 319 port registers over
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  SIGNOFF FAIL kerikeri_llr (not signed off): 25 passed; failed: slack; open: clocks, electrical
+
+Setup at SS was +11.9 ps, hold +6.0 ps at FF in both modes. The slack
+check failed only on the pending row of the setup miss, which was then
+removed. Of the 15 slew misses, 12 are loads of three flops (the AHB
+bridge's ``bridge_write`` and ``bridge_addr[7]``, and a mapper sense index
+with 17 loads), which the stage does not swap; 2 are behind INVx1 drivers
+that it did swap; and 1 is the first flop of a chain behind its
+``scan_in`` port buffer over a long wire. In shift the input of the first
+buffer of the ``ch1_rclk`` balance chain, on the ``scan_clk`` port net,
+reads 340.3 ps at SS. Power (79.7 mW) and drop were as in run 17.

@@ -52,6 +52,8 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      grid at the halo edge (c89cc8a)
 18   Run 17 with ECO repair margins        sign-off,     -15.2     -0.015    -4.1     0         -          -
      (fa3d7c2)                             stopped
+19   Run 17 with SLVT swaps on the         sign-off      +11.9     0         +6.0     0         0          23,624
+     routed database (2996a89)
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records

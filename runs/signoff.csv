@@ -9,8 +9,8 @@ kerikeri_llr,exceptions,20
 kerikeri_llr,hold_slack_ns,0.006008
 kerikeri_llr,max_delays_ns,1
 kerikeri_llr,period_ns,1
-kerikeri_llr,power_mw,79.659
-kerikeri_llr,setup_slack_ns,-0.004332
+kerikeri_llr,power_mw,79.6599
+kerikeri_llr,setup_slack_ns,0.011908
 kerikeri_llr,synth_cells,63620
 kerikeri_llr,timed_endpoints,55843
 kerikeri_llr,wire_length_um,502776

@@ -12,51 +12,52 @@ SRAM macros and about 63,000 cells, on a 177.12 x 265.68 um outline.
 
 ![Routed kerikeri_llr, run 17](runs/routed_small.png)
 
-The routed block of run 17 (commit c89cc8a): banks in the east, FIFOs at
-the west edge, the LLR table at the midline, and the three M7 corridors
-dark.
+The routed block of run 17 (commit c89cc8a), whose wires run 19 keeps:
+banks in the east, FIFOs at the west edge, the LLR table at the midline,
+and the three M7 corridors dark.
 
 ## Targets and results
 
-The design is **not signed off**. Run 17 reached GDS from commit c89cc8a,
-and its `make signoff` gave `SIGNOFF FAIL` with 23 checks passed. What
-still misses is the slew of 61 pins at SS, setup at SS by 4.3 ps on one
-endpoint, six `core_clk` port registers more than 50 ps from the mean
-arrival, and the `core_clk` tree's skew and insertion. The ir, drc and
-clocks checks also failed on pending rows whose items now pass; those rows
-were removed. The table gives each target against the latest measurement,
-with the run and commit behind it. Figures are sign-off's unless a project
-check is named.
+The design is **not signed off**. Run 19 (commit 2996a89) is run 17's
+routed block with SLVT swaps on the routed database, and its `make
+signoff` gave `SIGNOFF FAIL` with 25 checks passed. Setup and hold are met
+in both modes at every corner. What still misses is the slew of 15 pins at
+SS (17 in shift), six `core_clk` port registers more than 50 ps from the
+mean arrival, and the `core_clk` tree's skew and insertion. The slack check
+failed only on its pending row for the setup miss that the swaps closed;
+that row was removed, so the same database now reads `SIGNOFF OPEN`. The
+table gives each target against the latest measurement, with the run and
+commit behind it. Figures are sign-off's unless a project check is named.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 17, c89cc8a | met |
-| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 17, c89cc8a | met |
-| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 17, c89cc8a | met |
-| Crossings, structure | pass | pass | sign-off, run 17, c89cc8a | met |
-| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 17, c89cc8a | met |
-| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 17, c89cc8a | set |
-| Setup at SS, 5% OCV, `func` | 0 ps | -4.3 ps, 1 endpoint (a lane's output clock gate enable) | sign-off, run 17, c89cc8a | missed |
-| Hold at SS, TT, FF, `func` | 0 ps | +15.4, +15.1, +6.0 ps | sign-off, run 17, c89cc8a | met |
-| Hold, `shift` | 0 ps | +15.7, +15.1, +6.0 ps | sign-off, run 17, c89cc8a | met |
-| Slew and capacitance | Liberty's limits | 61 pins over 320 ps at SS, worst 367 ps; 1 pin at TT, 327.5 ps; capacitance passes | sign-off, run 17, c89cc8a | missed |
-| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 17, c89cc8a | met |
-| Port registers near mean clock arrival | 50 ps | 53.9 ps at SS, 6 of 319 `core_clk` port registers; channels and `hclk` pass | sign-off, run 17, c89cc8a | missed |
-| Clock-pin slew at TT | 60 ps | 58.8 ps | sign-off, run 17, c89cc8a | met |
-| Shift port budgets against mean arrival | specification's | pass | sign-off, run 17, c89cc8a | met |
-| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 167.4 ps and 442.1 ps at SS, 99.6 ps at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (60.1, 29.9, 26.8 ps at SS) | `check_clocks`, run 17 | missed |
-| Hold buffers | under 10% of cell area, by domain and cause | 671.5 um2, 5.80%; `core_clk` 5.19% (scan hops 3.76%), channels 0.25% each, `hclk` 0.11% | `check_hold_buffers`, run 17 | met |
-| SLVT share | 28% of cells or fewer | 0.28% | `check_vt`, run 17 | met |
+| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 19, 2996a89 | met |
+| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 19, 2996a89 | met |
+| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 19, 2996a89 | met |
+| Crossings, structure | pass | pass | sign-off, run 19, 2996a89 | met |
+| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 19, 2996a89 | met |
+| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 19, 2996a89 | set |
+| Setup at SS, 5% OCV, `func` | 0 ps | +11.9 ps | sign-off, run 19, 2996a89 | met |
+| Hold at SS, TT, FF, `func` | 0 ps | +15.4, +15.1, +6.0 ps | sign-off, run 19, 2996a89 | met |
+| Hold, `shift` | 0 ps | +15.7, +15.1, +6.0 ps | sign-off, run 19, 2996a89 | met |
+| Slew and capacitance | Liberty's limits | 15 pins over 320 ps at SS in `func`, worst 333.8 ps; 17 in `shift`, worst 340.3 ps; TT, FF and capacitance pass | sign-off, run 19, 2996a89 | missed |
+| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 19, 2996a89 | met |
+| Port registers near mean clock arrival | 50 ps | 53.9 ps at SS, 6 of 319 `core_clk` port registers; channels and `hclk` pass | sign-off, run 19, 2996a89 | missed |
+| Clock-pin slew at TT | 60 ps | 58.8 ps | sign-off, run 19, 2996a89 | met |
+| Shift port budgets against mean arrival | specification's | pass | sign-off, run 19, 2996a89 | met |
+| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 167.4 ps and 442.1 ps at SS, 99.6 ps at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (60.1, 29.9, 26.8 ps at SS) | `check_clocks`, run 17 (the same tree) | missed |
+| Hold buffers | under 10% of cell area, by domain and cause | 671.5 um2, 5.80%; `core_clk` 5.19% (scan hops 3.76%), channels 0.25% each, `hclk` 0.11% | `check_hold_buffers`, run 17 (the same cells) | met |
+| SLVT share | 28% of cells or fewer | 0.28% in run 17, 33 cells more in run 19 | `check_vt`, run 17 | met |
 | Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 17 | met |
 | Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 17 | met |
 | M7 corridors | no block wire inside | 0 shapes inside, 17,821 um of M7 outside | `check_routing`, run 17 | met |
-| Routing, LVS | clean | 0 router violations; LVS passes | sign-off, run 17, c89cc8a | met |
-| DRC | clean | pass | sign-off, run 17, c89cc8a | met |
-| Static IR drop | 2% per rail | VDD 1.04%, VSS 1.09%, both at the channel 1 FIFO | sign-off, run 17, c89cc8a | met |
-| Macro power | at or above the specification's | pass | sign-off `power`, run 17 | met |
-| Power | none | 79.7 mW on the workload | sign-off, run 17, c89cc8a | reported |
+| Routing, LVS | clean | 0 router violations; LVS passes | sign-off, run 19, 2996a89 | met |
+| DRC | clean | pass | sign-off, run 19, 2996a89 | met |
+| Static IR drop | 2% per rail | VDD 1.04%, VSS 1.09%, both at the channel 1 FIFO | sign-off, run 19, 2996a89 | met |
+| Macro power | at or above the specification's | pass | sign-off `power`, run 19 | met |
+| Power | none | 79.7 mW on the workload | sign-off, run 19, 2996a89 | reported |
 | Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 17 final database | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `make signoff`, run 17 | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (OPEN once the stale row is gone) | `make signoff`, run 19 | open |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
 derate, so those figures are estimates, as are SRAM power and IR drop.
@@ -66,18 +67,21 @@ separately.
 ## RTL freeze
 
 The RTL is frozen at its state of commit 3696e5d, unchanged since then and
-through run 17. The runs of this pass asked for no RTL change. A later RTL
+through run 19. The runs of this pass asked for no RTL change. A later RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit.
 
 ## Open items
 
-- The misses of run 17 and their causes are in `signoff/pending` and the
-  record of run 17 in `runs/`.
-- Committed after run 17 and not yet run to sign-off: the ECO stage
-  repairs with a 20% slew and capacitance margin and a 25 ps setup
-  margin, since its full reroute changes every net's route after the
-  repair (the slew and setup misses).
+- The misses of run 19 and their causes are in `signoff/pending` and the
+  record of runs 17 to 19 in `runs/`.
+- Slew: 12 of the 15 pins hang on three flops' nets, which the SLVT swaps
+  leave alone and which need a buffer or a larger flop, so a routed ECO
+  with rerouting; in shift the `scan_clk` port net needs a buffer before
+  the clock balance chains.
+- The ECO stage's full reroute moves single paths by 20 ps or more after
+  its repair (run 18), so the last misses are closed by swaps that keep
+  every wire (`eco_vt`).
 - The `core_clk` tree misses skew and insertion after fifteen variants
   (record of the tree rework), and six port registers in the mapper sit
   more than 50 ps from the mean arrival as a result.
@@ -124,7 +128,8 @@ line counting the steps passed and failed, and takes about 10 minutes.
 `.ci/run` installs what it needs and calls it.
 
 The stages are `make synth`, `scan`, `floorplan`, `place`, `stitch`, `cts`,
-`route`, `eco` and `final`, each saving a database under `build/flow/`. A
+`route`, `eco`, `eco_vt` (SLVT swaps on the routed database) and `final`,
+each saving a database under `build/flow/`. A
 stage reruns only when the content of its inputs or settings changes.
 `make signoff` builds the level to GDS, runs `signoff run
 signoff/kerikeri_llr.toml` in both modes, and then the project's own checks
