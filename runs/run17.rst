@@ -217,3 +217,11 @@ that it did swap; and 1 is the first flop of a chain behind its
 ``scan_in`` port buffer over a long wire. In shift the input of the first
 buffer of the ``ch1_rclk`` balance chain, on the ``scan_clk`` port net,
 reads 340.3 ps at SS. Power (79.7 mW) and drop were as in run 17.
+
+The project's checks in run 19's ``make signoff`` gave the same figures as
+in run 17: ``check_clocks`` fails on ``core_clk`` alone, and the timing
+model check, ``check_floorplan``, ``port-latency``, ``check_hold_buffers``
+(5.80%), ``check_routing``, ``check_vt`` (SLVT 0.32% of cells),
+``check_resets``, ``check_scan``, the scan shift and the four-state reset
+simulations pass. ``make signoff`` ended with 11 steps passed and 2 failed
+(the sign-off run and ``check_clocks``).

@@ -45,24 +45,24 @@ commit behind it. Figures are sign-off's unless a project check is named.
 | Port registers near mean clock arrival | 50 ps | 53.9 ps at SS, 6 of 319 `core_clk` port registers; channels and `hclk` pass | sign-off, run 19, 2996a89 | missed |
 | Clock-pin slew at TT | 60 ps | 58.8 ps | sign-off, run 19, 2996a89 | met |
 | Shift port budgets against mean arrival | specification's | pass | sign-off, run 19, 2996a89 | met |
-| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 167.4 ps and 442.1 ps at SS, 99.6 ps at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (60.1, 29.9, 26.8 ps at SS) | `check_clocks`, run 17 (the same tree) | missed |
-| Hold buffers | under 10% of cell area, by domain and cause | 671.5 um2, 5.80%; `core_clk` 5.19% (scan hops 3.76%), channels 0.25% each, `hclk` 0.11% | `check_hold_buffers`, run 17 (the same cells) | met |
-| SLVT share | 28% of cells or fewer | 0.28% in run 17, 33 cells more in run 19 | `check_vt`, run 17 | met |
-| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 17 | met |
-| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 17 | met |
-| M7 corridors | no block wire inside | 0 shapes inside, 17,821 um of M7 outside | `check_routing`, run 17 | met |
+| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 167.4 ps and 442.1 ps at SS, 99.6 ps at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (60.1, 29.9, 26.8 ps at SS) | `check_clocks`, run 19 | missed |
+| Hold buffers | under 10% of cell area, by domain and cause | 671.5 um2, 5.80%; `core_clk` 5.19% (scan hops 3.76%), channels 0.25% each, `hclk` 0.11% | `check_hold_buffers`, run 19 | met |
+| SLVT share | 28% of cells or fewer | 0.32% | `check_vt`, run 19 | met |
+| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 19 | met |
+| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 19 | met |
+| M7 corridors | no block wire inside | 0 shapes inside, 17,821 um of M7 outside | `check_routing`, run 19 | met |
 | Routing, LVS | clean | 0 router violations; LVS passes | sign-off, run 19, 2996a89 | met |
 | DRC | clean | pass | sign-off, run 19, 2996a89 | met |
 | Static IR drop | 2% per rail | VDD 1.04%, VSS 1.09%, both at the channel 1 FIFO | sign-off, run 19, 2996a89 | met |
 | Macro power | at or above the specification's | pass | sign-off `power`, run 19 | met |
 | Power | none | 79.7 mW on the workload | sign-off, run 19, 2996a89 | reported |
-| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 17 final database | met |
+| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 19 final database | met |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (OPEN once the stale row is gone) | `make signoff`, run 19 | open |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
 derate, so those figures are estimates, as are SRAM power and IR drop.
-`make port-latency` was added after run 17 and ran on its final database
-separately.
+`make port-latency` ran in run 19's `make signoff` and gave the same
+figures as on run 17's final database, which the integration notes give.
 
 ## RTL freeze
 
