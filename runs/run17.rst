@@ -225,3 +225,13 @@ model check, ``check_floorplan``, ``port-latency``, ``check_hold_buffers``
 ``check_resets``, ``check_scan``, the scan shift and the four-state reset
 simulations pass. ``make signoff`` ended with 11 steps passed and 2 failed
 (the sign-off run and ``check_clocks``).
+
+With the stale setup row removed from the pending list, ``signoff run
+signoff/kerikeri_llr.toml -j 8`` ran again on run 19's final database and
+gave:
+
+::
+
+  OPEN  electrical   11 of 13 items passed
+  OPEN  clocks       18 of 19 items passed
+  SIGNOFF OPEN kerikeri_llr (not signed off): 27 passed; open: clocks, electrical

@@ -24,8 +24,9 @@ signoff` gave `SIGNOFF FAIL` with 25 checks passed. Setup and hold are met
 in both modes at every corner. What still misses is the slew of 15 pins at
 SS (17 in shift), six `core_clk` port registers more than 50 ps from the
 mean arrival, and the `core_clk` tree's skew and insertion. The slack check
-failed only on its pending row for the setup miss that the swaps closed;
-that row was removed, so the same database now reads `SIGNOFF OPEN`. The
+failed only on its pending row for the setup miss that the swaps closed.
+With that row removed, `signoff run` on the same database gave `SIGNOFF
+OPEN` with 27 checks passed and clocks and electrical open. The
 table gives each target against the latest measurement, with the run and
 commit behind it. Figures are sign-off's unless a project check is named.
 
@@ -57,7 +58,7 @@ commit behind it. Figures are sign-off's unless a project check is named.
 | Macro power | at or above the specification's | pass | sign-off `power`, run 19 | met |
 | Power | none | 79.7 mW on the workload | sign-off, run 19, 2996a89 | reported |
 | Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 19 final database | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (OPEN once the stale row is gone) | `make signoff`, run 19 | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; clocks and electrical open | `signoff run` on run 19, 2996a89 | open |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
 derate, so those figures are estimates, as are SRAM power and IR drop.
