@@ -4,6 +4,7 @@
 # ====================================================================
 
 source [file join [file dirname [info script]] lib common.tcl]
+source [file join [file dirname [info script]] lib ports.tcl]
 
 # One corner a session, as in check_clocks
 set corner $::env(CHECK_CORNER)
@@ -21,56 +22,16 @@ if {![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq ""} {
 }
 read_spef -corner $corner $::env(CHECK_SPEF)
 
-# Port groups of the interface specification, by the clock that times them
-set groups {
-  ch0_rclk {ch0_*}
-  ch1_rclk {ch1_*}
-  core_clk {llr_* cw_*}
-  hclk     {h* irq}
-}
-
 puts "info  corner $corner, extracted parasitics $::env(CHECK_SPEF), late arrivals of the rising edge in ps"
 puts [format "info  %-9s %-14s %6s %8s %8s %8s" clock ports registers min mean max]
 set failures 0
-dict for {clock patterns} $groups {
-  set ports {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      if {[get_property $port direction] ne "input" && [get_property $port direction] ne "output"} continue
-      if {[lsearch -exact $::env(CLOCK_PORTS) [get_full_name $port]] >= 0} continue
-      lappend ports $port
-    }
-  }
-  set inputs  [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
-  set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
+dict for {clock patterns} $port_groups {
+  lassign [group_ports $patterns] inputs outputs
 
   # Registers that capture from an input or launch to an output of the
   # group, on this clock
-  set registers [dict create]
-  if {[llength $inputs]} {
-    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      if {[get_property $pin direction] eq "output"} continue
-      set inst [get_cells -of_objects $pin]
-      dict set registers [get_full_name $inst] $inst
-    }
-  }
-  if {[llength $outputs]} {
-    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-      set pin [get_property $path startpoint]
-      if {[get_property $pin direction] eq "input"} continue
-      set inst [get_cells -of_objects $pin]
-      dict set registers [get_full_name $inst] $inst
-    }
-  }
-  set arrivals {}
-  dict for {name inst} $registers {
-    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-      if {![sta::is_clock $pin]} continue
-      if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} continue
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
+  set registers [port_registers $inputs $outputs]
+  set arrivals [lmap pin [register_clock_pins $registers $clock] {get_property $pin arrival_max_rise}]
   if {[llength $arrivals] == 0} {
     puts [format "FAIL  %-9s %-14s no port register on this clock" $clock [join $patterns]]
     incr failures
