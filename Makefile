@@ -19,6 +19,7 @@ CTS_DB       := $(BUILD)/cts/$(TOP).odb
 ROUTE_DB     := $(BUILD)/route/$(TOP).odb
 ECO_DB       := $(BUILD)/eco/$(TOP).odb
 ECO_VT_DB    := $(BUILD)/eco_vt/$(TOP).odb
+ECO_WIRE_DB  := $(BUILD)/eco_wire/$(TOP).odb
 FINAL_DB     := $(BUILD)/final/$(TOP).odb
 FINAL_GDS    := $(BUILD)/final/$(TOP).gds
 
@@ -36,7 +37,8 @@ CTS_SETTINGS       := CTS_CORNERS CLOCK_PORTS CLOCK_WIRE_LAYER CLOCK_BUFFERS CLO
                       TRUNK_BUFFER TRUNK_TAPS CLOCK_CLUSTER_SIZE CLOCK_LEAF_BUFFER SLVT_CELLS HOLD_CELLS HOLD_MARGIN_PS \
                       PORT_BUFFER SCAN_CLOCK_PORT CLOCK_MUX_SCAN_PIN SCAN_CLOCK_DELAY_BUFFER SCAN_CLOCK_DELAY_LIMIT
 ROUTE_SETTINGS     := ROUTE_LAYER_ADJUSTMENTS ROUTE_CORNERS RCX_RULES
-ECO_VT_SETTINGS    := ECO_VT_SETUP_MARGIN_PS ECO_VT_ROUNDS
+ECO_WIRE_SETTINGS  := SCAN_CLOCK_PORT_BUFFER SLEW_BUFFER ECO_ROUTE_NEIGHBOUR_UM
+ECO_VT_SETTINGS    := ECO_VT_SETUP_MARGIN_PS ECO_VT_ROUNDS ECO_VT_PORT_SKEW_PS
 FINAL_SETTINGS     := FILL_CELLS KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
 
 export FLOW_HOME PLATFORM_DIR TOP TOP_PARAMS THREADS BUILD CLOCK_PERIOD_PS ABC_DELAY_PS \
@@ -44,10 +46,10 @@ export FLOW_HOME PLATFORM_DIR TOP TOP_PARAMS THREADS BUILD CLOCK_PERIOD_PS ABC_D
        SYNTH_UNITS SYNTH_COMB_LIBS SYNTH_DFF_LIB DONT_USE_CELLS \
        TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS \
        SCAN_ENABLE_PORT SCAN_TIE_GROUP $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS)
-export RTL_FILES $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(ECO_VT_SETTINGS)
+export RTL_FILES $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(ECO_VT_SETTINGS) $(ECO_WIRE_SETTINGS)
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth scan floorplan place stitch cts route eco eco_vt final check_floorplan signoff-early bench lane-test ingress-test \
+.PHONY: all ci synth scan floorplan place stitch cts route eco eco_vt eco_wire final check_floorplan signoff-early bench lane-test ingress-test \
         clean-flow openroad-script FORCE
 
 all: place check_floorplan signoff-early
@@ -75,6 +77,7 @@ cts:       $(CTS_DB)
 route:     $(ROUTE_DB)
 eco:       $(ECO_DB)
 eco_vt:    $(ECO_VT_DB)
+eco_wire:  $(ECO_WIRE_DB)
 final:     $(FINAL_GDS)
 
 # ------------------------------------------------------------------
@@ -188,21 +191,39 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 # Threshold-voltage swaps on the routed database
 # ------------------------------------------------------------------
 
-# The last setup misses are closed by swapping logic cells on the
-# failing paths to their SLVT twin, which keeps every wire
+# Cells swap to a twin of another threshold voltage, which keeps every
+# wire: clock-branch buffers above late port registers (a session at SS
+# alone), logic on the last setup misses, drivers of slew misses, and
+# logic on hold misses to the slower RVT twin
 $(BUILD)/eco_vt/inputs.sha256: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) $(BUILD)/eco/$(TOP).spef $(SDC) flow/eco_vt.tcl flow/lib/common.tcl flow/lib/timing.tcl,\
+	$(call stamp,$(ECO_DB) $(BUILD)/eco/$(TOP).spef $(SDC) flow/eco_vt_skew.tcl flow/eco_vt.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/ports.tcl flow/lib/eco.tcl,\
 	  $(TOOLS) $(foreach setting,$(ROUTE_SETTINGS) $(ECO_VT_SETTINGS),$(setting)=$($(setting))))
 
 $(ECO_VT_DB): $(BUILD)/eco_vt/inputs.sha256
+	$(call run,$(OPENROAD) flow/eco_vt_skew.tcl,eco_vt_skew)
 	$(call run,$(OPENROAD) flow/eco_vt.tcl,eco_vt)
+
+# ------------------------------------------------------------------
+# Buffers on the routed database
+# ------------------------------------------------------------------
+
+# The test clock port's net and the nets that the swaps left over their
+# slew limit get a buffer, and only their nets are routed again
+$(BUILD)/eco_wire/inputs.sha256: $(ECO_VT_DB) FORCE
+	$(call stamp,$(ECO_VT_DB) $(BUILD)/eco/$(TOP).spef $(SDC) flow/eco_wire.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/eco.tcl,\
+	  $(TOOLS) $(foreach setting,$(ROUTE_SETTINGS) $(ECO_WIRE_SETTINGS),$(setting)=$($(setting))))
+
+$(ECO_WIRE_DB): $(BUILD)/eco_wire/inputs.sha256
+	$(call run,$(OPENROAD) flow/eco_wire.tcl,eco_wire)
+
+$(BUILD)/eco_wire/$(TOP).spef: $(ECO_WIRE_DB) ;
 
 # ------------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------------
 
-$(BUILD)/final/inputs.sha256: $(ECO_VT_DB) FORCE
-	$(call stamp,$(ECO_VT_DB) flow/final.tcl flow/stream.py flow/lib/common.tcl,\
+$(BUILD)/final/inputs.sha256: $(ECO_WIRE_DB) FORCE
+	$(call stamp,$(ECO_WIRE_DB) flow/final.tcl flow/stream.py flow/lib/common.tcl,\
 	  $(TOOLS) $(shell klayout -v) $(foreach setting,$(FINAL_SETTINGS),$(setting)=$($(setting))))
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha256
@@ -374,7 +395,7 @@ scan-shift: $(SCAN_CHECK_DB)
 # The level is built to GDS, the sign-off command judges both modes at
 # every corner, and the project's own checks run on the final database
 # and netlist. Every step runs, and the last line counts them.
-FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD)/eco/$(TOP).spef \
+FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD)/eco_wire/$(TOP).spef \
                 SCAN_CHECK_DB=$(FINAL_DB) SCAN_NETLIST=$(BUILD)/final/$(TOP).v
 SIGNOFF_STEPS := signoff-run views check_timing_model check_floorplan check_clocks port-latency check_hold_buffers check_routing check_vt \
                  check_resets check_scan scan-shift reset-sim-final
@@ -411,7 +432,7 @@ reset-sim-final: $(FINAL_GDS)
 # VIEWS_SPEF may name another routed database and its parasitics, and
 # the GDS and DEF are then taken from beside that database.
 VIEWS_DB    ?= $(FINAL_DB)
-VIEWS_SPEF  ?= $(BUILD)/eco/$(TOP).spef
+VIEWS_SPEF  ?= $(BUILD)/eco_wire/$(TOP).spef
 VIEWS_DIR   ?= $(BUILD)/views
 MODEL_CASES ?= SS_func TT_func FF_func SS_shift FF_shift
 

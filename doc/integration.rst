@@ -92,7 +92,10 @@ channel and AHB trees are shorter than the core tree, so a chain of
 buffers on the scan side of their multiplexers brings each of them to the
 core tree's mean arrival in shift (5, 4 and 6 buffers for ``ch0_rclk``,
 ``ch1_rclk`` and ``hclk`` in run 17). The functional clocks do not pass
-these chains.
+these chains. The ``scan_clk`` port itself drives one buffer
+(BUFx12f), placed by the ECO stage at the median of the port and the four
+multiplexers, and that buffer drives the core tree's multiplexer and the
+three chains.
 
 The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, k from 0 to 15,
 with 806 or 807 flops each (12,902 in all), and a lockup latch at each of

@@ -163,10 +163,20 @@ HOLD_MARGIN_PS         := 10
 ROUTE_LAYER_ADJUSTMENTS := M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 ROUTE_CORNERS           := SS FF
 
+# The wire ECO after the swaps buffers the test clock port's net and the
+# nets still over their slew limit, and routes again the nets of cells
+# this close to a new one
+SCAN_CLOCK_PORT_BUFFER  := BUFx12f_ASAP7_75t_R
+SLEW_BUFFER             := BUFx4_ASAP7_75t_R
+ECO_ROUTE_NEIGHBOUR_UM  := 0.3
+
 # Swaps to SLVT on the routed database go on until the worst setup at the
 # slow corner reaches the margin, one failing path a round
 ECO_VT_SETUP_MARGIN_PS  := 5
 ECO_VT_ROUNDS           := 20
+# Port registers of each clock within this many ps of the clock's mean
+# arrival at SS: 4.5% of the period, inside sign-off's 5%
+ECO_VT_PORT_SKEW_PS     := core_clk 45 ch0_rclk 56 ch1_rclk 56 hclk 112
 RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ------------------------------------------------------------------

@@ -4,13 +4,16 @@
 
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib timing.tcl]
+source [file join [file dirname [info script]] lib ports.tcl]
+source [file join [file dirname [info script]] lib eco.tcl]
 
 # The last setup misses after the ECO's routing are closed by swapping
 # logic cells on the failing paths to their SLVT twin. A twin has the
 # same footprint and pins, so no wire changes and the routed parasitics
 # stand. Flops, latches, clock gates and clock-network cells keep their
-# flavour. A swap that costs hold at any corner is taken back.
-load_stage eco
+# flavour. A swap that costs hold at any corner is taken back. The
+# database is the port-skew session's, which ran at SS alone.
+load_stage eco_vt
 set corners $::env(ROUTE_CORNERS)
 read_corner_libs $corners
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -73,6 +76,43 @@ proc worst_setup_path {} {
   return $worst
 }
 
+# The port-skew swaps of the SS session are kept only if hold at every
+# corner is no worse with them than without
+set skew_swaps {}
+set file [open $report_dir/port_skew_swaps.rpt]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq ""} continue
+  lassign $line name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $to} {
+    error "port-skew swap not in the database: $line"
+  }
+  lappend skew_swaps [list $inst [$db findMaster $from] [$inst getMaster]]
+}
+close $file
+if {[llength $skew_swaps]} {
+  set hold_with [worst_hold]
+  foreach entry $skew_swaps {
+    [lindex $entry 0] swapMaster [lindex $entry 1]
+  }
+  set hold_without [worst_hold]
+  if {$hold_with < min($hold_without, 0.0)} {
+    puts [format "eco_vt: %d port-skew swaps taken back, hold %.1f ps with them, %.1f ps without" \
+      [llength $skew_swaps] $hold_with $hold_without]
+    foreach entry $skew_swaps {
+      lappend reverted [[lindex $entry 0] getName]
+    }
+  } else {
+    foreach entry $skew_swaps {
+      lassign $entry inst from to
+      $inst swapMaster $to
+      lappend swapped [list [$inst getName] [$from getName] [$to getName]]
+    }
+    puts [format "eco_vt: %d port-skew swaps kept, hold %.1f ps with them, %.1f ps without" \
+      [llength $skew_swaps] $hold_with $hold_without]
+  }
+}
+
 set hold_floor [expr {min(0.0, [worst_hold])}]
 for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   set path  [worst_setup_path]
@@ -124,29 +164,113 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
 log_elapsed vt_swaps
 
 # ------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------
+
+# A hold miss that the routing leaves is closed the other way round:
+# cells of the failing path's data part, nearest the endpoint first,
+# take their RVT twin, which is slower from the same footprint. A swap
+# that takes setup below the margin is taken back.
+proc slow_twin_of {inst} {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isBlock] || [$master isSequential] || [string match ICG* $name]} {
+    return ""
+  }
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem]} {
+    return ""
+  }
+  set twin [$::db findMaster ${stem}R]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+# Each search frees the paths of the one before, so the worst corner is
+# found first and its path searched again
+proc worst_hold_path {} {
+  set worst_corner ""
+  set worst inf
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+      if {[get_property $path slack] < $worst} {
+        set worst [get_property $path slack]
+        set worst_corner $corner
+      }
+    }
+  }
+  if {$worst_corner eq ""} {
+    return ""
+  }
+  foreach path [find_timing_paths -path_delay min -scenes $worst_corner -group_path_count 1 -endpoint_path_count 1] {
+    if {[get_property $path slack] == $worst} {
+      return $path
+    }
+  }
+  error "worst hold path at $worst_corner not found again"
+}
+
+set hold_swaps 0
+for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
+  set path [worst_hold_path]
+  if {$path eq "" || [get_property $path slack] >= 0.0} break
+  set slack    [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set candidates {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[sta::is_clock $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[lsearch -exact $candidates $inst] >= 0 || [slow_twin_of $inst] eq ""} continue
+    set candidates [linsert $candidates 0 $inst]
+  }
+  set fixed 0
+  foreach inst $candidates {
+    set setup_before [get_property [worst_setup_path] slack]
+    set master [$inst getMaster]
+    set twin   [slow_twin_of $inst]
+    $inst swapMaster $twin
+    if {[get_property [worst_setup_path] slack] < min($setup_before, $margin)} {
+      $inst swapMaster $master
+      lappend reverted [$inst getName]
+      continue
+    }
+    lappend swapped [list [$inst getName] [$master getName] [$twin getName]]
+    incr hold_swaps
+    set after [worst_hold_path]
+    if {$after eq "" || [get_property $after slack] > $slack} {
+      set fixed 1
+      break
+    }
+  }
+  puts [format "eco_vt: hold round %d, %s at %.1f ps, %s" $round $endpoint $slack \
+    [expr {$fixed ? "worst hold now [format %.1f [get_property [worst_hold_path] slack]] ps" : "no swap left"}]]
+  if {!$fixed} break
+}
+log_elapsed hold_swaps
+
+# ------------------------------------------------------------------
 # Slew
 # ------------------------------------------------------------------
 
 # A pin over its slew limit at the slow corner gets its net's driver
 # swapped to SLVT, which drives harder from the same footprint. Each
 # swap is kept only if neither setup nor hold gets worse.
-proc slew_violators {} {
-  sta::with_output_to_variable text {
-    report_check_types -max_slew -violators -scenes $::slow -digits 1
+# A flip-flop that drives a slew miss may take its own SLVT twin; its
+# clock pin and footprint stay as they are.
+proc flop_twin_of {inst} {
+  set master [$inst getMaster]
+  if {![$master isSequential] || ![string match SDF* [$master getName]]} {
+    return ""
   }
-  set pins {}
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line] || [string match "---*" $line]} continue
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
-      error "slew report line not understood: $line"
-    }
-    lappend pins $pin
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
+    return ""
   }
-  return $pins
+  set twin [$::db findMaster ${stem}SL]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
-set slew_before [slew_violators]
+set slew_before [slew_violators $slow]
 set slew_swaps 0
 foreach name $slew_before {
   set pin [get_pins $name]
@@ -160,6 +284,9 @@ foreach name $slew_before {
   if {$driver eq ""} continue
   set inst [[sta::sta_to_db_pin $driver] getInst]
   set twin [twin_of $inst]
+  if {$twin eq ""} {
+    set twin [flop_twin_of $inst]
+  }
   if {$twin eq ""} continue
   set setup_before [get_property [worst_setup_path] slack]
   set hold_before  [worst_hold]
@@ -173,7 +300,7 @@ foreach name $slew_before {
   lappend swapped [list [$inst getName] [$master getName] [$twin getName]]
   incr slew_swaps
 }
-set slew_after [slew_violators]
+set slew_after [slew_violators $slow]
 puts "eco_vt: slew misses at $slow [llength $slew_before] before, [llength $slew_after] after, $slew_swaps drivers to SLVT"
 log_elapsed slew_swaps
 

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] lib common.tcl]
 
-load_stage eco_vt
+load_stage eco_wire
 
 set final_dir [stage_dir final]
 

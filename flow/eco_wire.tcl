@@ -1,0 +1,326 @@
+# ====================================================================
+# eco_wire.tcl   buffers on the routed database, routed incrementally
+# ====================================================================
+
+source [file join [file dirname [info script]] lib common.tcl]
+source [file join [file dirname [info script]] lib timing.tcl]
+source [file join [file dirname [info script]] lib eco.tcl]
+
+# What the threshold-voltage swaps cannot reach needs a new cell and new
+# wires: the scan_clk port net in shift, and nets whose driver is
+# already SLVT or a port buffer. Only the nets of the new cells and of
+# the cells beside them lose their wires; every other net keeps the
+# wires and parasitics that the swaps were judged on. (A full reroute
+# of the block moved single paths by 20 ps or more.)
+load_stage eco_vt
+set corners $::env(ROUTE_CORNERS)
+read_corner_libs $corners
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set report_dir [stage_dir eco_wire]
+set slow       [lindex $corners 0]
+foreach corner $corners {
+  read_spef -corner $corner [file join [stage_dir eco] $top.spef]
+}
+report_to $report_dir/slack_before.rpt {
+  report_all_slacks $corners
+}
+
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# ------------------------------------------------------------------
+# Test clock port
+# ------------------------------------------------------------------
+
+# In shift the scan_clk port drives its net alone, from the south edge
+# to the core tree's clock_mux and the three balance chains, some 300 um
+# of wire (340 ps of slew at SS at the far chain in run 19). One buffer
+# at the rectilinear median of the port and its loads splits the wire.
+# It sits ahead of every branch of the test clock.
+set bterm [$block findBTerm $::env(SCAN_CLOCK_PORT)]
+set net   [$bterm getNet]
+lassign [centre [$bterm getBBox]] x y
+set xs [list $x]
+set ys [list $y]
+foreach iterm [$net getITerms] {
+  lassign [centre [[$iterm getInst] getBBox]] x y
+  lappend xs $x
+  lappend ys $y
+}
+set loads [lmap pin [get_pins -of_objects [get_nets [$net getName]]] {
+  expr {[get_property $pin direction] eq "input" ? $pin : [continue]}
+}]
+if {[llength $loads] == 0} {
+  error "eco_wire: the $::env(SCAN_CLOCK_PORT) port drives nothing"
+}
+set at [list [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]] [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]]
+insert_buffer -buffer_cell $::env(SCAN_CLOCK_PORT_BUFFER) -load_pins $loads -location $at \
+  -buffer_name scan_clk_port_buffer_ -net_name scan_clk_port_net_
+puts [format "eco_wire: %s port buffer at %.1f %.1f um for %d loads" $::env(SCAN_CLOCK_PORT) {*}$at [llength $loads]]
+
+# ------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------
+
+# Each net with pins over their slew limit at SS gets one buffer for
+# those pins, halfway between the driver and their centre.
+set by_net [dict create]
+foreach name [slew_violators $slow] {
+  set pin [get_pins $name]
+  dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set k 0
+dict for {net_name pins} $by_net {
+  set net [get_nets $net_name]
+  set driver ""
+  foreach candidate [get_pins -quiet -of_objects $net] {
+    if {[get_property $candidate direction] eq "output"} {
+      set driver $candidate
+    }
+  }
+  if {$driver eq ""} {
+    lassign [centre [[lindex [[$block findNet $net_name] getBTerms] 0] getBBox]] dx dy
+  } else {
+    lassign [centre [[[sta::sta_to_db_pin $driver] getInst] getBBox]] dx dy
+  }
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    lassign [centre [[[sta::sta_to_db_pin $pin] getInst] getBBox]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $pins]
+  set at [list [expr {($dx + $sx / $n) / 2.0}] [expr {($dy + $sy / $n) / 2.0}]]
+  insert_buffer -buffer_cell $::env(SLEW_BUFFER) -load_pins $pins -location $at \
+    -buffer_name slew_buffer_${k}_ -net_name slew_net_${k}_
+  puts [format "eco_wire: %s, %d pins over the slew limit, buffer at %.1f %.1f um" $net_name $n {*}$at]
+  incr k
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    lappend changed $inst
+  }
+}
+puts "eco_wire: [llength $changed] buffers added"
+
+# Only the new cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner [file join [stage_dir eco] $top.spef]
+}
+report_to $report_dir/slack_placed.rpt {
+  report_all_slacks $corners
+}
+
+# ------------------------------------------------------------------
+# Nets routed again
+# ------------------------------------------------------------------
+
+# Cells whose outline comes within halo (database units) of the cell's,
+# from a grid of 10 um bins
+set bin  [expr {10 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins "$x $y" $inst
+    }
+  }
+}
+proc cells_near {inst halo} {
+  set near {}
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  for {set x [expr {$x0 / $::bin}]} {$x <= $x1 / $::bin} {incr x} {
+    for {set y [expr {$y0 / $::bin}]} {$y <= $y1 / $::bin} {incr y} {
+      if {![dict exists $::bins "$x $y"]} continue
+      foreach other [dict get $::bins "$x $y"] {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+          lappend near $other
+        }
+      }
+    }
+  }
+  return [lsort -unique $near]
+}
+
+# Removes the wires of every signal net of the cells, and counts them
+proc remove_wires {insts} {
+  set removed 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
+# A cell beside a new one may lose the access point of a pin whose net
+# keeps its wire (DRT-1231), so the nets of cells within
+# ECO_ROUTE_NEIGHBOUR_UM of a new cell are routed again too.
+set halo [expr {round($::env(ECO_ROUTE_NEIGHBOUR_UM) * $dbu)}]
+set neighbours [dict create]
+foreach inst $changed {
+  foreach other [cells_near $inst $halo] {
+    dict set neighbours [$other getName] $other
+  }
+}
+set removed [remove_wires [concat $changed [dict values $neighbours]]]
+puts "eco_wire: [dict size $neighbours] cells beside the new ones, $removed wires removed"
+
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/congestion.rpt
+log_elapsed global_route
+
+proc router_violations {} {
+  set violations {}
+  set path $::report_dir/route_drc.rpt
+  if {![file exists $path]} {
+    return $violations
+  }
+  set file [open $path]
+  set nets {}
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      set nets {}
+      lappend violations $nets
+    } elseif {[string match "srcs:*" $line]} {
+      foreach source [lrange $line 1 end] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+      lset violations end $nets
+    }
+  }
+  close $file
+  return $violations
+}
+
+# The detailed router keeps the standing wires and routes the nets
+# without. It can still stop with DRT-1231 on a pin that it finds
+# without an access point: the nets of that pin's cell and of the cells
+# within 1 um of it then lose their wires too, and the route runs again.
+# Violations it leaves between new and standing wires are treated the
+# same way, with the nets that the router names. After three such rounds
+# the stage fails rather than route the block again in full.
+set log [file join [stage_dir eco_wire] eco_wire.log]
+set rounds 0
+while 1 {
+  set stopped [catch {detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1} message]
+  log_elapsed detailed_route
+  set cells {}
+  if {$stopped} {
+    puts "eco_wire: detailed route stopped: $message"
+    if {![file exists $log]} {
+      error "eco_wire: no log to read the stop from"
+    }
+    set file [open $log]
+    foreach line [split [read $file] \n] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        if {$inst eq "NULL"} {
+          error "eco_wire: no cell for the pin $pin_name"
+        }
+        lappend cells $inst {*}[cells_near $inst $dbu]
+      }
+    }
+    close $file
+    if {[llength $cells] == 0} {
+      error "eco_wire: detailed route stopped without a pin to free: $message"
+    }
+    set removed [remove_wires [lsort -unique $cells]]
+  } else {
+    set violations [router_violations]
+    puts "eco_wire: [llength $violations] router violations"
+    if {[llength $violations] == 0} break
+    set removed 0
+    foreach nets $violations {
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
+      }
+    }
+  }
+  incr rounds
+  if {$rounds > 3} {
+    error "eco_wire: the incremental route did not end clean after 3 rounds"
+  }
+  puts "eco_wire: round $rounds, $removed more wires removed, detailed route again"
+  global_route -congestion_report_file $report_dir/congestion.rpt
+}
+
+global_connect
+require_supplies
+save_stage eco_wire
+log_elapsed saved
+
+# ------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $report_dir/$top.spef
+foreach corner $corners {
+  read_spef -corner $corner $report_dir/$top.spef
+}
+report_to $report_dir/slack_by_clock.rpt {
+  report_all_slacks $corners
+}
+puts "eco_wire: slew misses at $slow after routing: [llength [slew_violators $slow]]"
+report_to $report_dir/paths.rpt {
+  foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end
+  }
+}
+log_elapsed reports
