@@ -256,20 +256,6 @@ log_elapsed hold_swaps
 # A pin over its slew limit at the slow corner gets its net's driver
 # swapped to SLVT, which drives harder from the same footprint. Each
 # swap is kept only if neither setup nor hold gets worse.
-# A flip-flop that drives a slew miss may take its own SLVT twin; its
-# clock pin and footprint stay as they are.
-proc flop_twin_of {inst} {
-  set master [$inst getMaster]
-  if {![$master isSequential] || ![string match SDF* [$master getName]]} {
-    return ""
-  }
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
-    return ""
-  }
-  set twin [$::db findMaster ${stem}SL]
-  return [expr {$twin eq "NULL" ? "" : $twin}]
-}
-
 set slew_before [slew_violators $slow]
 set slew_swaps 0
 foreach name $slew_before {
@@ -283,10 +269,8 @@ foreach name $slew_before {
   }
   if {$driver eq ""} continue
   set inst [[sta::sta_to_db_pin $driver] getInst]
+  if {[sta::is_clock $driver]} continue
   set twin [twin_of $inst]
-  if {$twin eq ""} {
-    set twin [flop_twin_of $inst]
-  }
   if {$twin eq ""} continue
   set setup_before [get_property [worst_setup_path] slack]
   set hold_before  [worst_hold]

@@ -1,5 +1,5 @@
 # ====================================================================
-# eco_vt_skew.tcl   port-register skew by SLVT swaps in the clock tree
+# eco_vt_skew.tcl   port-register skew by LVT swaps in the clock tree
 # ====================================================================
 
 source [file join [file dirname [info script]] lib common.tcl]
@@ -14,9 +14,10 @@ source [file join [file dirname [info script]] lib ports.tcl]
 # threshold-voltage session that follows loads SS and FF and takes the
 # swaps back if they cost hold at FF.
 #
-# Where a port register arrives later than the target, a buffer of the
-# tree branch above it, from the register up to its leaf buffer, takes
-# its SLVT twin: same footprint and pins, no wire changes. Each
+# Where a port register arrives later than the target, an RVT buffer of
+# the tree branch above it, from the register up to its leaf buffer,
+# takes its LVT twin (clock buffers stay LVT or RVT, as the specification
+# asks): same footprint and pins, no wire changes. Each
 # candidate is tried on its own, and the one that most reduces the
 # clock's worst port-register spread is kept, if setup and hold at SS
 # do not get worse. Early registers are reported and left alone.
@@ -81,8 +82,8 @@ proc worst_hold {} {
   return $worst
 }
 
-# Buffers of the tree above a clock pin, up to and including the first
-# leaf buffer, that have an SLVT twin
+# RVT buffers of the tree above a clock pin, up to and including the
+# first leaf buffer, with their LVT twin
 proc branch_buffers {pin} {
   set buffers {}
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -92,8 +93,8 @@ proc branch_buffers {pin} {
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master]} break
-    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
-      set twin [$::db findMaster ${stem}SL]
+    if {[regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} {
+      set twin [$::db findMaster ${stem}L]
       if {$twin ne "NULL"} {
         lappend buffers [list $inst $twin]
       }
@@ -143,7 +144,7 @@ dict for {clock target} $::env(ECO_VT_PORT_SKEW_PS) {
     lassign $best inst twin after master
     $inst swapMaster $twin
     lappend swapped [list [$inst getName] [$master getName] [$twin getName]]
-    puts [format "eco_vt_skew: %s worst port register %.1f ps from the mean, %s to SLVT, now %.1f ps" \
+    puts [format "eco_vt_skew: %s worst port register %.1f ps from the mean, %s to LVT, now %.1f ps" \
       $clock $deviation [$inst getName] $after]
   }
 }
