@@ -267,6 +267,11 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # A Tcl script of one's own in OpenROAD with the flow's settings:
+# Pictures of the final database for the run record in runs/
+.PHONY: layout-image
+layout-image: $(FINAL_DB)
+	env CHECK_DB=$< IMAGE_DIR=runs $(OPENROAD) flow/layout_image.tcl
+
 # make openroad-script SCRIPT=path/to/script.tcl
 openroad-script:
 	$(OPENROAD) $(SCRIPT)
