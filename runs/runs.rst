@@ -54,6 +54,11 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      (fa3d7c2)                             stopped
 19   Run 17 with SLVT swaps on the         sign-off      +11.9     0         +6.0     0         0          23,624
      routed database (2996a89)
+20   Run 17's ECO database, SLVT leaf      sign-off      +11.9     0         +1.9     0         0          23,624
+     and flop swaps, four buffers routed
+     incrementally (8ca8716)
+21   Run 20 with flops and clock buffers   sign-off      +11.9     0         +5.5     0         0          23,625
+     LVT or RVT, seven buffers (fd9eb0d)
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -98,9 +103,17 @@ The runs that decided something are described in these records:
   clock's balance across domains in shift, port buffers, the core grid at
   the macro halo, margins in the ECO's repair, SLVT swaps on the routed
   database, the sign-off verdicts and the causes of the remaining misses.
+- *Runs 20 and 21, port-register skew and the last slew misses* (runs 20
+  and 21, and an incremental route of the ECO stage that was not kept):
+  swaps in the clock branch above late port registers, a small ECO of
+  buffers routed incrementally, the first ``SIGNOFF PASS`` (run 20, with
+  SLVT flops that ``check_vt`` failed) and run 21 with flops and clock
+  buffers kept LVT or RVT.
 
-The picture ``routed.png`` shows run 17 after detailed routing, before
-the ECO stage, and ``routed_small.png`` is the same at a smaller size.
+The picture ``routed.png`` shows run 21's final database, fill
+included, without the power grid, and ``routed_small.png`` is the same at
+a smaller size; ``make layout-image`` writes both from the final
+database.
 The picture ``placement.png`` beside this table shows run 13 after repair,
 without the power grid, and ``placement_small.png`` is the same at a
 smaller size. The dark columns are the M7 corridors.
