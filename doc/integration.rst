@@ -45,8 +45,9 @@ The following table gives the clock latency to the port registers of each
 port group, the registers that capture from its inputs or launch to its
 outputs, as the late arrival of the rising edge from the clock pin, with
 the SDC's 5% late derate on the clock path and extracted parasitics. It
-comes from ``make port-latency`` on the final database of run 17 (commit
-c89cc8a); run 17 is not signed off. The controller balances its clocks to
+comes from ``make port-latency`` on the final database of run 21 (commit
+fd9eb0d), which passed the sign-off command; the ``core_clk`` tree still
+misses its skew and insertion targets. The controller balances its clocks to
 the mean, and the spread within each group is part of the block's port
 budget. The timing models state the same insertion as clock tree paths.
 
@@ -54,9 +55,9 @@ budget. The timing models state the same insertion as clock tree paths.
 Clock      Ports            Registers  SS min / mean / max ps  TT min / mean / max ps  FF min / mean / max ps
 =========  ===============  =========  ======================  ======================  ======================
 ch0_rclk   ``ch0_*``        38         212.3 / 223.1 / 227.9   152.2 / 159.0 / 163.4   118.9 / 123.8 / 127.8
-ch1_rclk   ``ch1_*``        38         221.0 / 223.6 / 226.6   157.0 / 159.4 / 162.5   121.7 / 123.9 / 126.8
-core_clk   ``llr_*, cw_*``  304        332.5 / 408.8 / 441.8   242.4 / 307.9 / 323.1   192.0 / 251.5 / 266.7
-hclk       ``h*, irq``      89         136.3 / 210.4 / 227.3    95.3 / 147.7 / 160.0    73.5 / 114.2 / 124.2
+ch1_rclk   ``ch1_*``        38         221.0 / 223.6 / 226.6   157.1 / 159.4 / 162.5   121.7 / 124.0 / 126.8
+core_clk   ``llr_*, cw_*``  304        331.0 / 406.3 / 422.3   241.1 / 306.0 / 321.4   190.9 / 250.1 / 265.7
+hclk       ``h*, irq``      89         134.6 / 208.8 / 225.6    94.3 / 146.8 / 159.0    72.8 / 113.6 / 123.5
 =========  ===============  =========  ======================  ======================  ======================
 
 The channel inputs are budgeted with a 60 ps minimum delay from the PHY's
@@ -71,9 +72,9 @@ own minimum input delays.
 Clock      Inputs           SS (ps)   TT (ps)   FF (ps)
 =========  ===============  ========  ========  ========
 ch0_rclk   ``ch0_*``        15.4      18.3      19.9
-ch1_rclk   ``ch1_*``        22.7      21.7      22.2
-core_clk   ``llr_*, cw_*``  39.6      28.8      15.8
-hclk       ``h*``           67.0      40.1      26.7
+ch1_rclk   ``ch1_*``        22.6      21.7      22.2
+core_clk   ``llr_*, cw_*``  41.0      29.7      16.5
+hclk       ``h*``           66.8      39.8      26.5
 =========  ===============  ========  ========  ========
 
 2.2 Test controls and scan
@@ -93,9 +94,9 @@ buffers on the scan side of their multiplexers brings each of them to the
 core tree's mean arrival in shift (5, 4 and 6 buffers for ``ch0_rclk``,
 ``ch1_rclk`` and ``hclk`` in run 17). The functional clocks do not pass
 these chains. The ``scan_clk`` port itself drives one buffer
-(BUFx12f), placed by the ECO stage at the median of the port and the four
-multiplexers, and that buffer drives the core tree's multiplexer and the
-three chains.
+(BUFx12f), placed by the wire ECO stage at the median of the port and
+the four multiplexers, and that buffer drives the core tree's multiplexer
+and the three chains.
 
 The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, k from 0 to 15,
 with 806 or 807 flops each (12,902 in all), and a lockup latch at each of
@@ -138,14 +139,14 @@ controller must feed the block at that spacing or closer. The 2% is the
 block's own share, so the controller's drop to the feed points adds to it
 and must be budgeted at the top.
 
-The power and drop of run 17 (commit c89cc8a), from the sign-off run at TT
+The power and drop of run 21 (commit fd9eb0d), from the sign-off run at TT
 on the functional workload, are given in the following table. The figures
-rest on the SRAMs' typical-only Liberty views and are estimates. The block
-is not signed off. The clock figure is the power of the 2,315 cells on the
+rest on the SRAMs' typical-only Liberty views and are estimates. The clock
+figure is the power of the 2,315 cells on the
 clock networks, and both drops are at the channel 1 FIFO.
 
 =====================================  ===================
-Figure                                 Run 17
+Figure                                 Run 21
 =====================================  ===================
 Power in ``func``                      79.7 mW
 Of which macros                        58.2 mW
@@ -223,12 +224,12 @@ registers, which is later by the clock insertion of the model.
 ==============
 
 Hold buffers by clock domain and cause, from ``check_hold_buffers`` on the
-final database of run 17 (commit c89cc8a), are given in the following
+final database of run 21 (commit fd9eb0d), are given in the following
 table. A buffer belongs to the domain of the endpoints that it reaches,
 and a buffer whose endpoints lie in two domains is a shift crossing of
 both. Scan hops are the paths between neighbours on a chain; shift
 crossings are repaired in the ``shift`` mode alone. Shares are of the
-standard-cell area, 11,568.6 um2 without taps, fill and SRAMs. The limit
+standard-cell area, 11,569.5 um2 without taps, fill and SRAMs. The limit
 is 10%.
 
 ========================  ===============  =======  ========  =======

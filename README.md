@@ -10,83 +10,87 @@ buffers per channel and serves the LDPC decoder's read port with one
 one flat level, `kerikeri_llr`, in ASAP7 with `core_clk` at 1.0 GHz, 19
 SRAM macros and about 63,000 cells, on a 177.12 x 265.68 um outline.
 
-![Routed kerikeri_llr, run 17](runs/routed_small.png)
+![Routed kerikeri_llr, run 21](runs/routed_small.png)
 
-The routed block of run 17 (commit c89cc8a), whose wires run 19 keeps:
-banks in the east, FIFOs at the west edge, the LLR table at the midline,
-and the three M7 corridors dark.
+The final database of run 21 (commit fd9eb0d), fill included: banks in
+the east, FIFOs at the west edge, the LLR table at the midline, and the
+three M7 corridors dark.
 
 ## Targets and results
 
-The design is **not signed off**. Run 19 (commit 2996a89) is run 17's
-routed block with SLVT swaps on the routed database, and its `make
-signoff` gave `SIGNOFF FAIL` with 25 checks passed. Setup and hold are met
-in both modes at every corner. What still misses is the slew of 15 pins at
-SS (17 in shift), six `core_clk` port registers more than 50 ps from the
-mean arrival, and the `core_clk` tree's skew and insertion. The slack check
-failed only on its pending row for the setup miss that the swaps closed.
-With that row removed, `signoff run` on the same database gave `SIGNOFF
-OPEN` with 27 checks passed and clocks and electrical open. The
-table gives each target against the latest measurement, with the run and
-commit behind it. Figures are sign-off's unless a project check is named.
+The sign-off command passes, but the block is **not signed off** against
+all of its targets. Run 21 (commit fd9eb0d) gave `SIGNOFF PASS` with 28
+checks passed in its `make signoff`, and every project check passed but
+`check_clocks`: the `core_clk` tree still misses the specification's skew
+and insertion (169.2 ps and 442.1 ps at SS, against 80 and 350
+ps) after fifteen tree variants. Run 21 rebuilt the stages from the
+threshold-voltage swaps onwards on run 17's ECO database; it was not a
+run from an empty build folder. Release 1.0 has not been made. The table
+gives each target against the latest measurement, with the run and commit
+behind it. Figures are sign-off's unless a project check is named.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 19, 2996a89 | met |
-| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 19, 2996a89 | met |
-| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 19, 2996a89 | met |
-| Crossings, structure | pass | pass | sign-off, run 19, 2996a89 | met |
-| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 19, 2996a89 | met |
-| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 19, 2996a89 | set |
-| Setup at SS, 5% OCV, `func` | 0 ps | +11.9 ps | sign-off, run 19, 2996a89 | met |
-| Hold at SS, TT, FF, `func` | 0 ps | +15.4, +15.1, +6.0 ps | sign-off, run 19, 2996a89 | met |
-| Hold, `shift` | 0 ps | +15.7, +15.1, +6.0 ps | sign-off, run 19, 2996a89 | met |
-| Slew and capacitance | Liberty's limits | 15 pins over 320 ps at SS in `func`, worst 333.8 ps; 17 in `shift`, worst 340.3 ps; TT, FF and capacitance pass | sign-off, run 19, 2996a89 | missed |
-| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 19, 2996a89 | met |
-| Port registers near mean clock arrival | 50 ps | 53.9 ps at SS, 6 of 319 `core_clk` port registers; channels and `hclk` pass | sign-off, run 19, 2996a89 | missed |
-| Clock-pin slew at TT | 60 ps | 58.8 ps | sign-off, run 19, 2996a89 | met |
-| Shift port budgets against mean arrival | specification's | pass | sign-off, run 19, 2996a89 | met |
-| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 167.4 ps and 442.1 ps at SS, 99.6 ps at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (60.1, 29.9, 26.8 ps at SS) | `check_clocks`, run 19 | missed |
-| Hold buffers | under 10% of cell area, by domain and cause | 671.5 um2, 5.80%; `core_clk` 5.19% (scan hops 3.76%), channels 0.25% each, `hclk` 0.11% | `check_hold_buffers`, run 19 | met |
-| SLVT share | 28% of cells or fewer | 0.32% | `check_vt`, run 19 | met |
-| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 19 | met |
-| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 19 | met |
-| M7 corridors | no block wire inside | 0 shapes inside, 17,821 um of M7 outside | `check_routing`, run 19 | met |
-| Routing, LVS | clean | 0 router violations; LVS passes | sign-off, run 19, 2996a89 | met |
-| DRC | clean | pass | sign-off, run 19, 2996a89 | met |
-| Static IR drop | 2% per rail | VDD 1.04%, VSS 1.09%, both at the channel 1 FIFO | sign-off, run 19, 2996a89 | met |
-| Macro power | at or above the specification's | pass | sign-off `power`, run 19 | met |
-| Power | none | 79.7 mW on the workload | sign-off, run 19, 2996a89 | reported |
-| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 19 final database | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; clocks and electrical open | `signoff run` on run 19, 2996a89 | open |
+| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 21, fd9eb0d | met |
+| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 21, fd9eb0d | met |
+| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 21, fd9eb0d | met |
+| Crossings, structure | pass | pass | sign-off, run 21, fd9eb0d | met |
+| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 21, fd9eb0d | met |
+| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 21, fd9eb0d | set |
+| Setup at SS, 5% OCV, `func` | 0 ps | +11.9 ps | sign-off, run 21, fd9eb0d | met |
+| Hold at SS, TT, FF, `func` | 0 ps | +9.6, +6.3, +5.5 ps | sign-off, run 21, fd9eb0d | met |
+| Hold, `shift` | 0 ps | +9.6, +6.3, +5.5 ps | sign-off, run 21, fd9eb0d | met |
+| Slew and capacitance | Liberty's limits | 0 pins over at every corner in both modes, worst 319.6 ps at SS against 320; capacitance passes | sign-off, run 21, fd9eb0d | met |
+| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 21, fd9eb0d | met |
+| Port registers near mean clock arrival | 50 ps | `core_clk` 45.5 ps at SS, 0 of 319 over; channels and `hclk` pass | sign-off, run 21, fd9eb0d | met |
+| Clock-pin slew at TT | 60 ps | 58.8 ps | sign-off, run 21, fd9eb0d | met |
+| Shift port budgets against mean arrival | specification's | pass | sign-off, run 21, fd9eb0d | met |
+| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 169.2 ps and 442.1 ps at SS, 99.7 ps of skew at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (59.8, 29.9, 26.8 ps at SS) | `check_clocks`, run 21, fd9eb0d | missed |
+| Hold buffers | under 10% of cell area, by domain and cause | 6,579 buffers, 671.5 um2, 5.80%; `core_clk` 5.19% (scan hops 3.76%), channels 0.25% each, `hclk` 0.11% | `check_hold_buffers`, run 21, fd9eb0d | met |
+| SLVT share, flavours | 28% of cells or fewer; flops and clock buffers LVT or RVT | SLVT 0.32% of cells; every flop, latch and clock cell LVT or RVT | `check_vt`, run 21, fd9eb0d | met |
+| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 21, fd9eb0d | met |
+| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 21, fd9eb0d | met |
+| M7 corridors | no block wire inside | 0 shapes inside, 18,106 um of M7 outside | `check_routing`, run 21, fd9eb0d | met |
+| Routing, LVS | clean | 0 router violations; LVS passes | sign-off, run 21, fd9eb0d | met |
+| DRC | clean | pass | sign-off, run 21, fd9eb0d | met |
+| Static IR drop | 2% per rail | VDD 1.04%, VSS 1.09%, both at the channel 1 FIFO | sign-off, run 21, fd9eb0d | met |
+| Macro power | at or above the specification's | pass | sign-off `power`, run 21, fd9eb0d | met |
+| Power | none | 79.7 mW on the workload | sign-off, run 21, fd9eb0d | reported |
+| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 21, fd9eb0d | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS kerikeri_llr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `make signoff`, run 21, fd9eb0d | met |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
 derate, so those figures are estimates, as are SRAM power and IR drop.
-`make port-latency` ran in run 19's `make signoff` and gave the same
-figures as on run 17's final database, which the integration notes give.
+`make port-latency` ran in run 21's `make signoff`; the integration notes
+give its figures.
 
 ## RTL freeze
 
 The RTL is frozen at its state of commit 3696e5d, unchanged since then and
-through run 19. The runs of this pass asked for no RTL change. A later RTL
+through run 21. The runs of this pass asked for no RTL change. A later RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit.
 
 ## Open items
 
-- The misses of run 19 and their causes are in `signoff/pending` and the
-  record of runs 17 to 19 in `runs/`.
-- Slew: 12 of the 15 pins hang on three flops' nets, which the SLVT swaps
-  leave alone and which need a buffer or a larger flop, so a routed ECO
-  with rerouting; in shift the `scan_clk` port net needs a buffer before
-  the clock balance chains.
-- The ECO stage's full reroute moves single paths by 20 ps or more after
-  its repair (run 18), so the last misses are closed by swaps that keep
-  every wire (`eco_vt`).
-- The `core_clk` tree misses skew and insertion after fifteen variants
-  (record of the tree rework), and six port registers in the mapper sit
-  more than 50 ps from the mean arrival as a result.
-- Release 1.0 has not been made, since the block is not signed off.
+- The `core_clk` tree misses the specification's skew and insertion
+  (`check_clocks`, run 21) after fifteen variants (record of the tree
+  rework); it stays in `signoff/pending` with its figures and cause.
+- Hold is at its thinnest on one scan hop, from the port register
+  `u_mapper.cw_desc[20]` to a lane's `frame_half[48]/SI`: +5.5 ps at FF
+  in both modes (+6.0 ps before the port-skew swap made that register's
+  clock earlier). A top that times the block flat may read it a few ps
+  worse.
+- Release 1.0 has not been made: it needs `make signoff` from a fresh
+  clone with an empty build folder (about five hours on 8 threads), and
+  `signoff run signoff/kerikeri_llr.toml --release` with the pending list
+  empty, which the `core_clk` tree row prevents.
+- Run 21 reused run 17's routed and ECO databases, so the rebuild from an
+  empty folder with the committed flow has not been run since run 17.
+- An incremental route of the whole ECO stage was tried and not kept: it
+  was slower than the full reroute and left 682 router violations (record
+  of runs 20 and 21). The ECO stage keeps its full reroute, and only the
+  small wire ECO routes incrementally.
 - Two mutants survive with a stated reason: one needs an AHB `hready` that
   the protocol forbids, and one changes a read-enable term that only a
   unit test sees (`tb/ingress_tb.sv` catches it). The `!slot0_valid`
@@ -129,7 +133,8 @@ line counting the steps passed and failed, and takes about 10 minutes.
 `.ci/run` installs what it needs and calls it.
 
 The stages are `make synth`, `scan`, `floorplan`, `place`, `stitch`, `cts`,
-`route`, `eco`, `eco_vt` (SLVT swaps on the routed database) and `final`,
+`route`, `eco`, `eco_vt` (threshold-voltage swaps on the routed database),
+`eco_wire` (a few buffers, routed incrementally) and `final`,
 each saving a database under `build/flow/`. A
 stage reruns only when the content of its inputs or settings changes.
 `make signoff` builds the level to GDS, runs `signoff run
@@ -146,6 +151,9 @@ Run 17 took about 3 hours from the tree stage on 8 threads, two detailed
 routes of 55 minutes each and 25 minutes of sign-off among them. `make
 power-sources` writes the IR-drop feed points, one per rail every 50 um on
 the M9 straps, into `signoff/kerikeri_llr.power.toml`.
+
+`make layout-image` writes the routed pictures in `runs/` from the final
+database.
 
 `make views` writes the hand-off views of the final database into
 `build/flow/views/`: the GDS, DEF and database, an abstract with the M7
