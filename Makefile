@@ -272,6 +272,24 @@ clean-flow:
 layout-image: $(FINAL_DB)
 	env CHECK_DB=$< IMAGE_DIR=runs $(OPENROAD) flow/layout_image.tcl
 
+# Trial, not a stage: delay the early core_clk subtrees of a database
+# while hold and setup slack allow, legalize, and report the spread and
+# slacks (record of the tree rework, section 4). Nothing is routed.
+TRIAL_DB          ?= $(ECO_WIRE_DB)
+TRIAL_SPEF        ?= $(BUILD)/eco_wire/$(TOP).spef
+BALANCE_SKEW_PS   ?= 70
+BALANCE_MARGIN_PS ?= 8
+BALANCE_STEP_PS   ?= 15
+BALANCE_CELL      ?= BUFx2_ASAP7_75t_R
+.PHONY: balance-trial
+balance-trial: $(TRIAL_DB)
+	@mkdir -p $(BUILD)/trials
+	env TRIAL_DB=$< TRIAL_SPEF=$(TRIAL_SPEF) TRIAL_OUT=$(BUILD)/trials/balance.odb \
+	  BALANCE_SKEW_PS=$(BALANCE_SKEW_PS) BALANCE_MARGIN_PS=$(BALANCE_MARGIN_PS) \
+	  BALANCE_STEP_PS=$(BALANCE_STEP_PS) BALANCE_CELL=$(BALANCE_CELL) \
+	  $(OPENROAD) flow/trials/balance_trial.tcl > $(BUILD)/trials/balance.log 2>&1 || { tail -20 $(BUILD)/trials/balance.log; exit 1; }
+	@grep -E '^(balance_trial:|SS |FF )' $(BUILD)/trials/balance.log
+
 # make openroad-script SCRIPT=path/to/script.tcl
 openroad-script:
 	$(OPENROAD) $(SCRIPT)

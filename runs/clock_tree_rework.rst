@@ -108,3 +108,115 @@ distance from the midline to the north and south edges (about 130 um) on
 wires of 0.4 ohm a square, which no variant of the trunk shortened. A
 balanced tree to the 160 gates and leaf buffers, with the gates' subtrees
 built to one depth, is the next step. It was not tried.
+
+4 Subtree balance, trials 22a to 22d
+====================================
+
+The trials of this section start from run 21's databases (commit
+fd9eb0d) and were made in a scratch build folder. None of them is in the
+flow: the committed tree stage and ECO stages are those of run 21. Trial
+22d is the committed script ``flow/trials/balance_trial.tcl`` (``make
+balance-trial``); trials 22a to 22c were scratch changes of the tree stage
+and of a copy of the ``eco_wire`` stage, described below and not kept.
+
+4.1 Where run 21's spread comes from
+------------------------------------
+
+The late arrival of every ``core_clk`` register at SS was traced back to
+its subtree root (clock gate or leaf buffer) and its trunk tap, on the
+final database with its extracted parasitics and on the tree stage's
+database with placement estimates. The figures are given in the
+following table, in ps.
+
+===  =========  ==============  ==============  ===================  ===================
+Tap  Registers  Tap output,     Tap output,     Registers, routed    Registers, tree
+                routed          tree stage      mean (min to max)    stage mean (range)
+===  =========  ==============  ==============  ===================  ===================
+0    272        151.8           196.3           321.7 (309 to 338)   378.7 (366 to 399)
+1    3,909      150.0           192.7           373.8 (345 to 406)   427.2 (401 to 461)
+2    3,779      147.8           187.7           370.3 (344 to 409)   423.7 (397 to 463)
+3    3,368      139.9           162.6           419.5 (394 to 442)   445.7 (421 to 473)
+4    589        143.1           167.7           362.9 (328 to 411)   386.0 (348 to 437)
+5    343        158.2           189.0           396.6 (346 to 422)   424.5 (376 to 447)
+6    18         153.6           185.9           273.2 (273 to 274)   330.4 (330 to 331)
+7    21         154.5           188.5           397.5 (396 to 400)   435.7 (435 to 437)
+===  =========  ==============  ==============  ===================  ===================
+
+Two things set the routed spread of 169.2 ps. First, a few small
+subtrees are early: tap 6's single gate (18 registers, 273 ps), tap 0
+and the early part of tap 4. Second, tap 3's tree is slow. On the
+placement estimate the trunk reaches tap 3 about 30 ps before the other
+taps, which hides that its tree takes about 45 ps longer; routed, the
+trunk under its spacing rule reaches every tap within 19 ps (140 to 158
+ps), and the whole of tap 3 arrives about 50 ps after taps 1 and 2. Its
+latest path passes two ``BUFx12f`` RVT stages that drive 41 and 39 fF
+with 66 to 88 ps of slew, and a leaf buffer (``BUFx4`` RVT) that then
+takes 56 ps alone. The routed registers fall in two groups, 6,100 of them
+at 340 to 380 ps and 4,500 at 390 to 440 ps.
+
+4.2 Trials
+----------
+
+Trial 22a builds run 21's tree stage with LVT clock buffers and leaf
+buffers only. Trial 22b keeps run 21's tree and adds a balance step
+ahead of timing repair: each subtree whose earliest register arrives
+more than 70 ps before the latest register at SS gets a ``BUFx2`` RVT in
+front of its root pin, one a round until none qualifies, legalized after
+each round. Trial 22c does the same on run 21's routed database, with a
+copy of the ``eco_wire`` stage in which the balance takes the place of
+the stage's own buffers; only the nets of the new cells and of the cells
+within 0.3 um of them were routed again. Trial 22d is 22c with a slack
+guard and no routing: a subtree is delayed only while the hold slack of
+every input of its cells and the setup slack of every output stay at
+least 8 ps above the 15 ps that a buffer is taken to add. The figures are from ``check_clocks``, with
+placement estimates at the tree stage and extracted parasitics after
+routing, and are given in the following table.
+
+=====  ===============================  =========  ===================  ===================  ====================
+Trial  Change                           Buffers    Skew SS / TT / FF    Insertion SS / TT /  Worst slack
+                                                   (ps)                 FF (ps)              (ps)
+=====  ===============================  =========  ===================  ===================  ====================
+21     Run 21's tree stage              -          142.3 / 98.1 / 84.2  472.6 / 352.1 /      setup SS -0.1
+                                                                        286.8
+22a    LVT tree and leaf buffers        -          140.2 / 105.1 /      454.6 / 345.0 /      not read
+                                                   88.8                 283.5
+22b    Balance ahead of repair          17         75.4 / 57.8 / 56.5   472.6 / 352.1 /      setup SS +1.5
+                                                                        295.3
+21     Run 21 routed                    -          169.2 / 122.0 /      442.1 / 326.0 /      setup SS +11.9,
+                                                   99.7                 265.7                hold FF +5.5
+22c    Balance on the routed database   100        84.0 / 59.2 / 59.1   453.2 / 349.9 /      setup SS -3.0 (3
+                                                                        289.4                ends), hold SS -17.5
+                                                                                             (24 ends)
+22d    22c with the slack guard         0          unchanged            unchanged            unchanged
+=====  ===============================  =========  ===================  ===================  ====================
+
+Trial 22b left hold repair 5,519 buffers (562.3 um2) against 5,554
+(566.8 um2) for run 21's tree stage, so the balance costs no hold
+buffers where repair follows it. Trial 22c routed clean (0 router
+violations and 0 slew misses, 2,144 s on 6 threads) and brings TT and FF
+within both limits, but it breaks hold at SS by 17.5 ps on 24 endpoints
+and setup by 3.0 ps; FF slacks of that trial were not read, since its
+session loaded SS alone. Trial 22d delays nothing: after run 21's hold
+repair with its 10 ps margin, each of the 159 subtrees has some input
+within 23 ps of its hold limit, so that no subtree can be delayed after
+routing without new hold buffers.
+
+4.3 What the trials show
+------------------------
+
+The skew limit is within reach: 17 buffers ahead of repair (22b) meet it
+at every corner on the tree stage's estimate, and 100 after routing (22c)
+meet it at TT and FF and come to 84 ps at SS. The balance has to go
+ahead of hold repair, and it has to balance against the routed trunk,
+which the placement estimate of the trunk misjudges by 20 to 45 ps tap
+by tap. The next tree stage is therefore 22b with the trunk's taps
+judged by the delay of their own trees, or with the trunk estimated
+closer to its routed delay, followed by the routed check; it was not run
+through routing and sign-off in this pass.
+
+No trial comes near the insertion limit at SS: 442 to 473 ps against
+350. Routed, the port and clock multiplexer take 58 ps, the trunk to the
+tap outputs 82 to 100 ps, the tap trees to the subtree roots up to
+160 ps, and the gates or leaf buffers with their subtrees 110 to 150 ps
+(238 ps below tap 7's single gate). The specification's budget for the
+last three parts is 70, 70 and 110 ps.
