@@ -77,11 +77,27 @@ puts [format "eco_wire: %s port buffer at %.1f %.1f um for %d loads" $::env(SCAN
 # Slew
 # ------------------------------------------------------------------
 
-# Each net with pins over their slew limit at SS gets one buffer for
-# those pins, halfway between the driver and their centre.
+# Each net with input pins over their slew limit at SS gets one buffer
+# for those pins, halfway between the driver and their centre. A buffer
+# takes input pins only: a driver's own output pin or a port over the
+# limit, given to insert_buffer as a load, leaves the net undriven and
+# the new net with two drivers. Such a driver takes the next larger
+# drive of its own cell instead, and is routed again with the new cells.
 set by_net [dict create]
+set upsized {}
 foreach name [slew_violators $slow] {
-  set pin [get_pins $name]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
+    if {[llength $pin] == 0} {
+      set net [get_nets -of_objects [get_ports $name]]
+    } else {
+      set net [get_nets -of_objects $pin]
+    }
+    set inst [upsize_driver [$block findNet [get_full_name $net]]]
+    lappend upsized $inst
+    puts "eco_wire: $name over the slew limit, driver [$inst getName] now [[$inst getMaster] getName]"
+    continue
+  }
   dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
 set k 0
@@ -113,13 +129,14 @@ dict for {net_name pins} $by_net {
   incr k
 }
 
-set changed {}
+set changed [lsort -unique $upsized]
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} {
     lappend changed $inst
   }
 }
-puts "eco_wire: [llength $changed] buffers added"
+puts "eco_wire: [expr {[llength $changed] - [llength [lsort -unique $upsized]]}] buffers added, [llength [lsort -unique $upsized]] drivers upsized"
+require_single_drivers
 
 # Only the new cells move in legalization
 set locked {}

@@ -109,14 +109,14 @@ wires of 0.4 ohm a square, which no variant of the trunk shortened. A
 balanced tree to the 160 gates and leaf buffers, with the gates' subtrees
 built to one depth, is the next step. It was not tried.
 
-4 Subtree balance, trials 22a to 22d
+4 Subtree balance, trials 21a to 21d
 ====================================
 
 The trials of this section start from run 21's databases (commit
 fd9eb0d) and were made in a scratch build folder. None of them is in the
 flow: the committed tree stage and ECO stages are those of run 21. Trial
-22d is the committed script ``flow/trials/balance_trial.tcl`` (``make
-balance-trial``); trials 22a to 22c were scratch changes of the tree stage
+21d is the committed script ``flow/trials/balance_trial.tcl`` (``make
+balance-trial``); trials 21a to 21c were scratch changes of the tree stage
 and of a copy of the ``eco_wire`` stage, described below and not kept.
 
 4.1 Where run 21's spread comes from
@@ -157,15 +157,15 @@ at 340 to 380 ps and 4,500 at 390 to 440 ps.
 4.2 Trials
 ----------
 
-Trial 22a builds run 21's tree stage with LVT clock buffers and leaf
-buffers only. Trial 22b keeps run 21's tree and adds a balance step
+Trial 21a builds run 21's tree stage with LVT clock buffers and leaf
+buffers only. Trial 21b keeps run 21's tree and adds a balance step
 ahead of timing repair: each subtree whose earliest register arrives
 more than 70 ps before the latest register at SS gets a ``BUFx2`` RVT in
 front of its root pin, one a round until none qualifies, legalized after
-each round. Trial 22c does the same on run 21's routed database, with a
+each round. Trial 21c does the same on run 21's routed database, with a
 copy of the ``eco_wire`` stage in which the balance takes the place of
 the stage's own buffers; only the nets of the new cells and of the cells
-within 0.3 um of them were routed again. Trial 22d is 22c with a slack
+within 0.3 um of them were routed again. Trial 21d is 21c with a slack
 guard and no routing: a subtree is delayed only while the hold slack of
 every input of its cells and the setup slack of every output stay at
 least 8 ps above the 15 ps that a buffer is taken to add. The figures are from ``check_clocks``, with
@@ -178,25 +178,25 @@ Trial  Change                           Buffers    Skew SS / TT / FF    Insertio
 =====  ===============================  =========  ===================  ===================  ====================
 21     Run 21's tree stage              -          142.3 / 98.1 / 84.2  472.6 / 352.1 /      setup SS -0.1
                                                                         286.8
-22a    LVT tree and leaf buffers        -          140.2 / 105.1 /      454.6 / 345.0 /      not read
+21a    LVT tree and leaf buffers        -          140.2 / 105.1 /      454.6 / 345.0 /      not read
                                                    88.8                 283.5
-22b    Balance ahead of repair          17         75.4 / 57.8 / 56.5   472.6 / 352.1 /      setup SS +1.5
+21b    Balance ahead of repair          17         75.4 / 57.8 / 56.5   472.6 / 352.1 /      setup SS +1.5
                                                                         295.3
 21     Run 21 routed                    -          169.2 / 122.0 /      442.1 / 326.0 /      setup SS +11.9,
                                                    99.7                 265.7                hold FF +5.5
-22c    Balance on the routed database   100        84.0 / 59.2 / 59.1   453.2 / 349.9 /      setup SS -3.0 (3
+21c    Balance on the routed database   100        84.0 / 59.2 / 59.1   453.2 / 349.9 /      setup SS -3.0 (3
                                                                         289.4                ends), hold SS -17.5
                                                                                              (24 ends)
-22d    22c with the slack guard         0          unchanged            unchanged            unchanged
+21d    21c with the slack guard         0          unchanged            unchanged            unchanged
 =====  ===============================  =========  ===================  ===================  ====================
 
-Trial 22b left hold repair 5,519 buffers (562.3 um2) against 5,554
+Trial 21b left hold repair 5,519 buffers (562.3 um2) against 5,554
 (566.8 um2) for run 21's tree stage, so the balance costs no hold
-buffers where repair follows it. Trial 22c routed clean (0 router
+buffers where repair follows it. Trial 21c routed clean (0 router
 violations and 0 slew misses, 2,144 s on 6 threads) and brings TT and FF
 within both limits, but it breaks hold at SS by 17.5 ps on 24 endpoints
 and setup by 3.0 ps; FF slacks of that trial were not read, since its
-session loaded SS alone. Trial 22d delays nothing: after run 21's hold
+session loaded SS alone. Trial 21d delays nothing: after run 21's hold
 repair with its 10 ps margin, each of the 159 subtrees has some input
 within 23 ps of its hold limit, so that no subtree can be delayed after
 routing without new hold buffers.
@@ -204,12 +204,12 @@ routing without new hold buffers.
 4.3 What the trials show
 ------------------------
 
-The skew limit is within reach: 17 buffers ahead of repair (22b) meet it
-at every corner on the tree stage's estimate, and 100 after routing (22c)
+The skew limit is within reach: 17 buffers ahead of repair (21b) meet it
+at every corner on the tree stage's estimate, and 100 after routing (21c)
 meet it at TT and FF and come to 84 ps at SS. The balance has to go
 ahead of hold repair, and it has to balance against the routed trunk,
 which the placement estimate of the trunk misjudges by 20 to 45 ps tap
-by tap. The next tree stage is therefore 22b with the trunk's taps
+by tap. The next tree stage is therefore 21b with the trunk's taps
 judged by the delay of their own trees, or with the trunk estimated
 closer to its routed delay, followed by the routed check; it was not run
 through routing and sign-off in this pass.

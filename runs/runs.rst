@@ -59,6 +59,8 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      incrementally (8ca8716)
 21   Run 20 with flops and clock buffers   sign-off      +11.9     0         +5.5     0         0          23,625
      LVT or RVT, seven buffers (fd9eb0d)
+22   Run 21's flow from an empty build     sign-off,     +15.6     0         +2.4     0         0          -
+     folder (b2a1767)                      failed
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -91,9 +93,10 @@ The runs that decided something are described in these records:
 - *Timing models against the flat block* (run 16): the hand-off views,
   each timing model compared with the flat block at its corner and mode,
   and the check failing on three faulty models.
-- *Clock tree rework, run 16* (runs 16a to 16o): the causes of the
-  ``core_clk`` skew, fifteen tree variants at the tree stage, and the
-  leaf buffers that the flow keeps.
+- *Clock tree rework, run 16* (runs 16a to 16o, trials 21a to 21d): the
+  causes of the ``core_clk`` skew, fifteen tree variants at the tree
+  stage, the leaf buffers that the flow keeps, and the subtree balance
+  tried on run 21's databases.
 - *Power grid and static drop* (run 16): the grid's faults, and the drop
   of three grids estimated on one placement.
 - *Run 16, closure of run 15's misses* (run 16): the sign-off verdict, the
@@ -109,6 +112,10 @@ The runs that decided something are described in these records:
   buffers routed incrementally, the first ``SIGNOFF PASS`` (run 20, with
   SLVT flops that ``check_vt`` failed) and run 21 with flops and clock
   buffers kept LVT or RVT.
+- *Run 22, make signoff from an empty build folder* (run 22): the release
+  run of commit b2a1767, its ``SIGNOFF FAIL`` verdict, the slew buffer that
+  left ``llr_rsp_data[225]`` undriven, the route that did not repeat run
+  17's, and the fix to ``eco_wire`` that was not yet run through routing.
 
 The picture ``routed.png`` shows run 21's final database, fill
 included, without the power grid, and ``routed_small.png`` is the same at

@@ -18,16 +18,23 @@ three M7 corridors dark.
 
 ## Targets and results
 
-The sign-off command passes, but the block is **not signed off** against
-all of its targets. Run 21 (commit fd9eb0d) gave `SIGNOFF PASS` with 28
-checks passed in its `make signoff`, and every project check passed but
-`check_clocks`: the `core_clk` tree still misses the specification's skew
-and insertion (169.2 ps and 442.1 ps at SS, against 80 and 350
-ps) after fifteen tree variants. Run 21 rebuilt the stages from the
-threshold-voltage swaps onwards on run 17's ECO database; it was not a
-run from an empty build folder. Release 1.0 has not been made. The table
-gives each target against the latest measurement, with the run and commit
-behind it. Figures are sign-off's unless a project check is named.
+The block is **not signed off**. Run 22, `make signoff` from an empty
+build folder on commit b2a1767, gave `SIGNOFF FAIL` with 19 checks passed
+and 9 failed: a slew buffer of the `eco_wire` stage left the output
+`llr_rsp_data[225]` undriven, which fails structure, equivalence,
+gate-level simulation, power, IR drop and the timing model, and two pins
+remain over the slew limit (record of run 22). Run 22 did not repeat run
+21: from the stitch stage on, its databases differ from those that run 21
+was built on. The `eco_wire` stage is fixed
+since, but the fix has not been run through routing and sign-off.
+
+Run 21 (commit fd9eb0d) gave `SIGNOFF PASS` with 28 checks passed, and
+every project check passed but `check_clocks`: the `core_clk` tree misses
+the specification's skew and insertion (169.2 ps and 442.1 ps at SS,
+against 80 and 350 ps). Run 21 rebuilt only the stages from the
+threshold-voltage swaps onwards, on run 17's ECO database. The table gives
+each target against run 21's measurement unless run 22 is named; figures
+are sign-off's unless a project check is named.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -58,6 +65,8 @@ behind it. Figures are sign-off's unless a project check is named.
 | Power | none | 79.7 mW on the workload | sign-off, run 21, fd9eb0d | reported |
 | Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 21, fd9eb0d | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS kerikeri_llr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `make signoff`, run 21, fd9eb0d | met |
+| Sign-off command, empty build folder | SIGNOFF PASS | SIGNOFF FAIL kerikeri_llr: 19 passed; failed: gatesim, equiv, rtl, structure, power, ir, electrical, constrained, record | `make signoff`, run 22, b2a1767 | missed |
+| Project checks, empty build folder | every step passes | 9 passed, 4 failed: the sign-off command, `views`, `check_timing_model`, `check_clocks` (`core_clk` 153.9 ps and 436.1 ps at SS) | `make signoff`, run 22, b2a1767 | missed |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
 derate, so those figures are estimates, as are SRAM power and IR drop.
@@ -71,6 +80,25 @@ through run 21. The runs of this pass asked for no RTL change. A later RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit.
 
+## Release 1.0
+
+Release 1.0 has not been made. Its run from a fresh clone with an empty
+build folder, run 22 on commit b2a1767, took 3 h 01 min on 8 threads and
+gave `SIGNOFF FAIL` (record of run 22), so the command's `--release` run
+was not made, and the pending list also still holds the `core_clk` tree
+row. What stands open for the release:
+
+- `llr_rsp_data[225]` undriven by a slew buffer of `eco_wire`: fixed in
+  the stage, not yet run through routing and sign-off.
+- The `rtl` check's 535 ingress registers and two FIFO write enables of
+  run 22: not explained by the undriven port, not traced further.
+- Two pins over the slew limit after `eco_wire`'s incremental route
+  (332.2 and 326.9 ps at SS against 320): the stage makes one round.
+- The `core_clk` tree's skew and insertion (`check_clocks`).
+- The stages did not repeat from one run to the next (the stitch
+  database of run 22 differs from run 17's with equal input hashes), so a
+  release has to come from the run that is signed off.
+
 ## Open items
 
 - The `core_clk` tree misses the specification's skew and insertion
@@ -81,12 +109,15 @@ its commit.
   in both modes (+6.0 ps before the port-skew swap made that register's
   clock earlier). A top that times the block flat may read it a few ps
   worse.
-- Release 1.0 has not been made: it needs `make signoff` from a fresh
-  clone with an empty build folder (about five hours on 8 threads), and
-  `signoff run signoff/kerikeri_llr.toml --release` with the pending list
-  empty, which the `core_clk` tree row prevents.
-- Run 21 reused run 17's routed and ECO databases, so the rebuild from an
-  empty folder with the committed flow has not been run since run 17.
+- Release 1.0 has not been made (section above): run 22 from an empty
+  build folder failed sign-off.
+- The `eco_wire` fix (input pins only as buffer loads, a larger drive for
+  a driver whose own pin or port is over the slew limit, and a stop on
+  any net with several drivers or an undriven output) was checked on run
+  22's databases without routing; no run has routed it.
+- A subtree balance ahead of hold repair met the skew limit at the tree
+  stage in a trial (record of the tree rework, section 4); it is not in
+  the flow. No trial came near 350 ps of insertion at SS.
 - An incremental route of the whole ECO stage was tried and not kept: it
   was slower than the full reroute and left 682 router violations (record
   of runs 20 and 21). The ECO stage keeps its full reroute, and only the
@@ -106,7 +137,7 @@ its commit.
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `tests/` | Generated cases, four-state reset simulation, scan shift simulation, run scripts |
 | `constraints/` | SDC of the `func` and `shift` modes, in ps |
-| `flow/` | Tcl flow library, one script per stage, settings in `config.mk`, own checks |
+| `flow/` | Tcl flow library, one script per stage, settings in `config.mk`, own checks, trials in `flow/trials/` |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Runs table, run records, layout pictures |
@@ -147,13 +178,17 @@ share (`check_vt`), reset nets (`check_resets`), scan chains and lockups
 reset simulation of the final netlist (`reset-sim-final`), the floorplan
 check on the final database (`check_floorplan`), clock latency to the port
 registers (`port-latency`), and the hand-off views with their model check.
-Run 17 took about 3 hours from the tree stage on 8 threads, two detailed
-routes of 55 minutes each and 25 minutes of sign-off among them. `make
+Run 22 took 3 h 01 min from an empty build folder on 8 threads, two
+detailed routes of about 50 minutes each and 32 minutes of sign-off among
+them. The detailed router takes about 32 GB: run no second route beside
+it on a machine of 47 GB. `make
 power-sources` writes the IR-drop feed points, one per rail every 50 um on
 the M9 straps, into `signoff/kerikeri_llr.power.toml`.
 
 `make layout-image` writes the routed pictures in `runs/` from the final
-database.
+database. `make balance-trial` delays the early `core_clk` subtrees of a
+database where slack allows and reports the clock spread and slacks,
+without routing (a trial, not a stage).
 
 `make views` writes the hand-off views of the final database into
 `build/flow/views/`: the GDS, DEF and database, an abstract with the M7
