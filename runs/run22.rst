@@ -136,3 +136,27 @@ The stage with the fix was not routed, and no sign-off run was made on
 it: a full ``make signoff`` takes three hours, and this pass had no
 room for another. The second round of slew repair after the incremental
 route is not written.
+
+5 Run 22b, the fixed stage routed
+=================================
+
+Run 22b copies run 22's build folder and runs ``make signoff-run
+THREADS=8`` on commit b745e07, which rebuilds ``eco_vt`` (its database
+came out byte for byte equal to run 22's), ``eco_wire`` with the fix,
+and ``final``. The stage upsized ``_099968_`` to ``INVx2``, added four
+buffers, routed clean after one DRT-1231 round, and left two slew
+misses. The sign-off command's verdict:
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 440 s
+          fail slew/func/SS: 2 pins over; worst _105972_/A 0.3322 ns (at most 0.32), hold10163/Y 0.3269 ns (at most 0.32)
+          fail slew/shift/SS: 2 pins over; worst _105972_/A 0.3322 ns (at most 0.32), hold10163/Y 0.3269 ns (at most 0.32)
+  PASS  rtl          6 of 6 items passed, 1419 s
+  SIGNOFF FAIL kerikeri_llr (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Structure, equivalence, gate-level simulation, power (79.7 mW), IR drop,
+constrained and ``rtl`` pass again. The ``rtl`` failure of run 22
+therefore came with the undriven port. The two slew misses remain and
+need a second round of the stage. The project checks were not run on
+run 22b, and it is not a run from an empty build folder.

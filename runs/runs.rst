@@ -61,6 +61,8 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      LVT or RVT, seven buffers (fd9eb0d)
 22   Run 21's flow from an empty build     sign-off,     +15.6     0         +2.4     0         0          -
      folder (b2a1767)                      failed
+22b  Run 22's folder, eco_wire fixed      sign-off,     +15.6     0         +2.4     0         0          -
+     (b745e07)                             failed
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -115,7 +117,7 @@ The runs that decided something are described in these records:
 - *Run 22, make signoff from an empty build folder* (run 22): the release
   run of commit b2a1767, its ``SIGNOFF FAIL`` verdict, the slew buffer that
   left ``llr_rsp_data[225]`` undriven, the route that did not repeat run
-  17's, and the fix to ``eco_wire`` that was not yet run through routing.
+  17's, and run 22b with the fix to ``eco_wire``.
 
 The picture ``routed.png`` shows run 21's final database, fill
 included, without the power grid, and ``routed_small.png`` is the same at

@@ -25,8 +25,10 @@ and 9 failed: a slew buffer of the `eco_wire` stage left the output
 gate-level simulation, power, IR drop and the timing model, and two pins
 remain over the slew limit (record of run 22). Run 22 did not repeat run
 21: from the stitch stage on, its databases differ from those that run 21
-was built on. The `eco_wire` stage is fixed
-since, but the fix has not been run through routing and sign-off.
+was built on. Run 22b reran the fixed `eco_wire` stage in
+run 22's build folder (commit b745e07): `SIGNOFF FAIL` with 27 passed and
+only `electrical` failed, on those two slew pins; its project checks were
+not run.
 
 Run 21 (commit fd9eb0d) gave `SIGNOFF PASS` with 28 checks passed, and
 every project check passed but `check_clocks`: the `core_clk` tree misses
@@ -89,9 +91,9 @@ was not made, and the pending list also still holds the `core_clk` tree
 row. What stands open for the release:
 
 - `llr_rsp_data[225]` undriven by a slew buffer of `eco_wire`: fixed in
-  the stage, not yet run through routing and sign-off.
-- The `rtl` check's 535 ingress registers and two FIFO write enables of
-  run 22: not explained by the undriven port, not traced further.
+  the stage; run 22b passes structure, equivalence, gate-level, power,
+  IR drop and `rtl` with it, in run 22's build folder, not from an empty
+  one.
 - Two pins over the slew limit after `eco_wire`'s incremental route
   (332.2 and 326.9 ps at SS against 320): the stage makes one round.
 - The `core_clk` tree's skew and insertion (`check_clocks`).
@@ -113,8 +115,8 @@ row. What stands open for the release:
   build folder failed sign-off.
 - The `eco_wire` fix (input pins only as buffer loads, a larger drive for
   a driver whose own pin or port is over the slew limit, and a stop on
-  any net with several drivers or an undriven output) was checked on run
-  22's databases without routing; no run has routed it.
+  any net with several drivers or an undriven output) was routed and
+  signed off only in run 22b; two slew pins remain there.
 - A subtree balance ahead of hold repair met the skew limit at the tree
   stage in a trial (record of the tree rework, section 4); it is not in
   the flow. No trial came near 350 ps of insertion at SS.
