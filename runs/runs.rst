@@ -119,7 +119,7 @@ The runs that decided something are described in these records:
   left ``llr_rsp_data[225]`` undriven, the route that did not repeat run
   17's, and run 22b with the fix to ``eco_wire``.
 
-The picture ``routed.png`` shows run 21's final database, fill
+The picture ``routed.png`` shows run 22b's final database (commit b745e07), fill
 included, without the power grid, and ``routed_small.png`` is the same at
 a smaller size; ``make layout-image`` writes both from the final
 database.

@@ -10,11 +10,11 @@ buffers per channel and serves the LDPC decoder's read port with one
 one flat level, `kerikeri_llr`, in ASAP7 with `core_clk` at 1.0 GHz, 19
 SRAM macros and about 63,000 cells, on a 177.12 x 265.68 um outline.
 
-![Routed kerikeri_llr, run 21](runs/routed_small.png)
+![Routed kerikeri_llr, run 22b](runs/routed_small.png)
 
-The final database of run 21 (commit fd9eb0d), fill included: banks in
-the east, FIFOs at the west edge, the LLR table at the midline, and the
-three M7 corridors dark.
+The final database of run 22b (commit b745e07, built in run 22's folder),
+fill included: banks in the east, FIFOs at the west edge, the LLR table at
+the midline, and the three M7 corridors dark.
 
 ## Targets and results
 
