@@ -165,10 +165,12 @@ ROUTE_CORNERS           := SS FF
 
 # The wire ECO after the swaps buffers the test clock port's net and the
 # nets still over their slew limit, and routes again the nets of cells
-# this close to a new one
+# this close to a new one; it looks again after each route, for at most
+# this many rounds
 SCAN_CLOCK_PORT_BUFFER  := BUFx12f_ASAP7_75t_R
 SLEW_BUFFER             := BUFx4_ASAP7_75t_R
 ECO_ROUTE_NEIGHBOUR_UM  := 0.3
+ECO_WIRE_ROUNDS         := 3
 
 # Swaps to SLVT on the routed database go on until the worst setup at the
 # slow corner reaches the margin, one failing path a round

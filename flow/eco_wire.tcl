@@ -34,11 +34,6 @@ report_to $report_dir/slack_before.rpt {
   report_all_slacks $corners
 }
 
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-}
-
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
@@ -69,8 +64,21 @@ if {[llength $loads] == 0} {
   error "eco_wire: the $::env(SCAN_CLOCK_PORT) port drives nothing"
 }
 set at [list [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]] [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 insert_buffer -buffer_cell $::env(SCAN_CLOCK_PORT_BUFFER) -load_pins $loads -location $at \
   -buffer_name scan_clk_port_buffer_ -net_name scan_clk_port_net_
+set port_buffer {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend port_buffer $inst
+  }
+}
+if {[llength $port_buffer] != 1} {
+  error "eco_wire: [llength $port_buffer] cells where one test clock port buffer was inserted"
+}
 puts [format "eco_wire: %s port buffer at %.1f %.1f um for %d loads" $::env(SCAN_CLOCK_PORT) {*}$at [llength $loads]]
 
 # ------------------------------------------------------------------
@@ -82,81 +90,96 @@ puts [format "eco_wire: %s port buffer at %.1f %.1f um for %d loads" $::env(SCAN
 # takes input pins only: a driver's own output pin or a port over the
 # limit, given to insert_buffer as a load, leaves the net undriven and
 # the new net with two drivers. Such a driver takes the next larger
-# drive of its own cell instead, and is routed again with the new cells.
-set by_net [dict create]
-set upsized {}
-foreach name [slew_violators $slow] {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
-    if {[llength $pin] == 0} {
-      set net [get_nets -of_objects [get_ports $name]]
+# drive of its own cell instead; a driver with no larger twin (the
+# largest hold cell, for one) keeps its cell, and every input pin of its
+# net goes behind one buffer. Returns the cells that changed.
+proc mend_slew {violators round} {
+  set block $::block
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  set by_net [dict create]
+  set upsized {}
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
+      if {[llength $pin] == 0} {
+        set net [get_nets -of_objects [get_ports $name]]
+      } else {
+        set net [get_nets -of_objects $pin]
+      }
+      set net_name [get_full_name $net]
+      if {[catch {upsize_driver [$block findNet $net_name]} inst]} {
+        puts "eco_wire: $name over the slew limit, driver not upsized ($inst); its net's input pins get a buffer"
+        foreach load [get_pins -quiet -of_objects $net] {
+          if {[get_property $load direction] eq "input"} {
+            dict lappend by_net $net_name $load
+          }
+        }
+        continue
+      }
+      lappend upsized $inst
+      puts "eco_wire: $name over the slew limit, driver [$inst getName] now [[$inst getMaster] getName]"
+      continue
+    }
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set k 0
+  dict for {net_name pins} $by_net {
+    set pins [lsort -unique $pins]
+    set net [get_nets $net_name]
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net] {
+      if {[get_property $candidate direction] eq "output"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      lassign [centre [[lindex [[$block findNet $net_name] getBTerms] 0] getBBox]] dx dy
     } else {
-      set net [get_nets -of_objects $pin]
+      lassign [centre [[[sta::sta_to_db_pin $driver] getInst] getBBox]] dx dy
     }
-    set inst [upsize_driver [$block findNet [get_full_name $net]]]
-    lappend upsized $inst
-    puts "eco_wire: $name over the slew limit, driver [$inst getName] now [[$inst getMaster] getName]"
-    continue
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+      lassign [centre [[[sta::sta_to_db_pin $pin] getInst] getBBox]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $pins]
+    set at [list [expr {($dx + $sx / $n) / 2.0}] [expr {($dy + $sy / $n) / 2.0}]]
+    insert_buffer -buffer_cell $::env(SLEW_BUFFER) -load_pins $pins -location $at \
+      -buffer_name slew_buffer_${round}_${k}_ -net_name slew_net_${round}_${k}_
+    puts [format "eco_wire: round %d, %s, %d pins behind a buffer at %.1f %.1f um" $round $net_name $n {*}$at]
+    incr k
   }
-  dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set k 0
-dict for {net_name pins} $by_net {
-  set net [get_nets $net_name]
-  set driver ""
-  foreach candidate [get_pins -quiet -of_objects $net] {
-    if {[get_property $candidate direction] eq "output"} {
-      set driver $candidate
+
+  set upsized [lsort -unique $upsized]
+  set changed $upsized
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+      lappend changed $inst
     }
   }
-  if {$driver eq ""} {
-    lassign [centre [[lindex [[$block findNet $net_name] getBTerms] 0] getBBox]] dx dy
-  } else {
-    lassign [centre [[[sta::sta_to_db_pin $driver] getInst] getBBox]] dx dy
-  }
-  set sx 0.0
-  set sy 0.0
-  foreach pin $pins {
-    lassign [centre [[[sta::sta_to_db_pin $pin] getInst] getBBox]] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set n [llength $pins]
-  set at [list [expr {($dx + $sx / $n) / 2.0}] [expr {($dy + $sy / $n) / 2.0}]]
-  insert_buffer -buffer_cell $::env(SLEW_BUFFER) -load_pins $pins -location $at \
-    -buffer_name slew_buffer_${k}_ -net_name slew_net_${k}_
-  puts [format "eco_wire: %s, %d pins over the slew limit, buffer at %.1f %.1f um" $net_name $n {*}$at]
-  incr k
+  puts "eco_wire: round $round, [expr {[llength $changed] - [llength $upsized]}] buffers added, [llength $upsized] drivers upsized"
+  return $changed
 }
 
-set changed [lsort -unique $upsized]
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    lappend changed $inst
+# Only the given cells move in legalization
+proc legalize_only {changed} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-puts "eco_wire: [expr {[llength $changed] - [llength [lsort -unique $upsized]]}] buffers added, [llength [lsort -unique $upsized]] drivers upsized"
-require_single_drivers
-
-# Only the new cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner [file join [stage_dir eco] $top.spef]
-}
-report_to $report_dir/slack_placed.rpt {
-  report_all_slacks $corners
+  check_placement -verbose
 }
 
 # ------------------------------------------------------------------
@@ -166,13 +189,15 @@ report_to $report_dir/slack_placed.rpt {
 # Cells whose outline comes within halo (database units) of the cell's,
 # from a grid of 10 um bins
 set bin  [expr {10 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-      dict lappend bins "$x $y" $inst
+proc bin_cells {} {
+  set ::bins [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $::bin}]} {$x <= [$box xMax] / $::bin} {incr x} {
+      for {set y [expr {[$box yMin] / $::bin}]} {$y <= [$box yMax] / $::bin} {incr y} {
+        dict lappend ::bins "$x $y" $inst
+      }
     }
   }
 }
@@ -214,25 +239,6 @@ proc remove_wires {insts} {
   return $removed
 }
 
-# A cell beside a new one may lose the access point of a pin whose net
-# keeps its wire (DRT-1231), so the nets of cells within
-# ECO_ROUTE_NEIGHBOUR_UM of a new cell are routed again too.
-set halo [expr {round($::env(ECO_ROUTE_NEIGHBOUR_UM) * $dbu)}]
-set neighbours [dict create]
-foreach inst $changed {
-  foreach other [cells_near $inst $halo] {
-    dict set neighbours [$other getName] $other
-  }
-}
-set removed [remove_wires [concat $changed [dict values $neighbours]]]
-puts "eco_wire: [dict size $neighbours] cells beside the new ones, $removed wires removed"
-
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $report_dir/congestion.rpt
-log_elapsed global_route
-
 proc router_violations {} {
   set violations {}
   set path $::report_dir/route_drc.rpt
@@ -259,60 +265,147 @@ proc router_violations {} {
   return $violations
 }
 
+# A cell beside a new one may lose the access point of a pin whose net
+# keeps its wire (DRT-1231), so the nets of cells within
+# ECO_ROUTE_NEIGHBOUR_UM of a new cell are routed again too.
+#
 # The detailed router keeps the standing wires and routes the nets
 # without. It can still stop with DRT-1231 on a pin that it finds
 # without an access point: the nets of that pin's cell and of the cells
 # within 1 um of it then lose their wires too, and the route runs again.
 # Violations it leaves between new and standing wires are treated the
 # same way, with the nets that the router names. After three such rounds
-# the stage fails rather than route the block again in full.
-set log [file join [stage_dir eco_wire] eco_wire.log]
-set rounds 0
+# the stage fails rather than route the block again in full. Only the
+# lines that the router writes in this call are read from the log.
+proc route_changed {changed round} {
+  set block $::block
+  set dbu   $::dbu
+  bin_cells
+  set halo [expr {round($::env(ECO_ROUTE_NEIGHBOUR_UM) * $dbu)}]
+  set neighbours [dict create]
+  foreach inst $changed {
+    foreach other [cells_near $inst $halo] {
+      dict set neighbours [$other getName] $other
+    }
+  }
+  set removed [remove_wires [concat $changed [dict values $neighbours]]]
+  puts "eco_wire: round $round, [dict size $neighbours] cells beside the new ones, $removed wires removed"
+
+  global_route -congestion_report_file $::report_dir/congestion_$round.rpt
+  log_elapsed "global_route, round $round"
+
+  set log [file join [stage_dir eco_wire] eco_wire.log]
+  set attempts 0
+  while 1 {
+    set offset [expr {[file exists $log] ? [file size $log] : 0}]
+    file delete -force $::report_dir/route_drc.rpt
+    set stopped [catch {detailed_route -output_drc $::report_dir/route_drc.rpt -verbose 1} message]
+    log_elapsed "detailed_route, round $round"
+    set cells {}
+    if {$stopped} {
+      puts "eco_wire: detailed route stopped: $message"
+      if {![file exists $log]} {
+        error "eco_wire: no log to read the stop from"
+      }
+      set file [open $log]
+      seek $file $offset
+      foreach line [split [read $file] \n] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+          set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+          if {$inst eq "NULL"} {
+            error "eco_wire: no cell for the pin $pin_name"
+          }
+          lappend cells $inst {*}[cells_near $inst $dbu]
+        }
+      }
+      close $file
+      if {[llength $cells] == 0} {
+        error "eco_wire: detailed route stopped without a pin to free: $message"
+      }
+      set removed [remove_wires [lsort -unique $cells]]
+    } else {
+      set violations [router_violations]
+      puts "eco_wire: round $round, [llength $violations] router violations"
+      if {[llength $violations] == 0} break
+      set removed 0
+      foreach nets $violations {
+        foreach name $nets {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+          }
+        }
+      }
+    }
+    incr attempts
+    if {$attempts > 3} {
+      error "eco_wire: the incremental route did not end clean after 3 attempts"
+    }
+    puts "eco_wire: round $round, attempt $attempts, $removed more wires removed, detailed route again"
+    global_route -congestion_report_file $::report_dir/congestion_$round.rpt
+  }
+}
+
+# Extracts the routed block and reads its parasitics at every corner
+proc extract_block {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::report_dir/$::top.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::report_dir/$::top.spef
+  }
+}
+
+# ------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------
+
+# A round mends the pins over their slew limit, legalizes the changed
+# cells, routes their nets and their neighbours' again, and extracts.
+# Rerouted nets beside the new cells can come out longer than before
+# (run 22b: two pins that were under the limit ended 7 and 12 ps over
+# it), so the stage looks again after each route, for at most
+# ECO_WIRE_ROUNDS rounds. The first round also routes the test clock
+# port's buffer. Pins still over after the last round are listed, and
+# the sign-off's electrical check judges them.
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+define_process_corner -ext_model_index 0 X
+set round 1
+set violators [slew_violators $slow]
 while 1 {
-  set stopped [catch {detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1} message]
-  log_elapsed detailed_route
-  set cells {}
-  if {$stopped} {
-    puts "eco_wire: detailed route stopped: $message"
-    if {![file exists $log]} {
-      error "eco_wire: no log to read the stop from"
+  puts "eco_wire: round $round, [llength $violators] pins over the slew limit at $slow"
+  set changed [mend_slew $violators $round]
+  if {$round == 1} {
+    lappend changed {*}$port_buffer
+  }
+  require_single_drivers
+  legalize_only $changed
+  estimate_parasitics -placement
+  if {$round == 1} {
+    foreach corner $corners {
+      read_spef -corner $corner [file join [stage_dir eco] $top.spef]
     }
-    set file [open $log]
-    foreach line [split [read $file] \n] {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
-        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-        if {$inst eq "NULL"} {
-          error "eco_wire: no cell for the pin $pin_name"
-        }
-        lappend cells $inst {*}[cells_near $inst $dbu]
-      }
-    }
-    close $file
-    if {[llength $cells] == 0} {
-      error "eco_wire: detailed route stopped without a pin to free: $message"
-    }
-    set removed [remove_wires [lsort -unique $cells]]
   } else {
-    set violations [router_violations]
-    puts "eco_wire: [llength $violations] router violations"
-    if {[llength $violations] == 0} break
-    set removed 0
-    foreach nets $violations {
-      foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr removed
-        }
-      }
+    foreach corner $corners {
+      read_spef -corner $corner $report_dir/$top.spef
     }
   }
-  incr rounds
-  if {$rounds > 3} {
-    error "eco_wire: the incremental route did not end clean after 3 rounds"
+  report_to $report_dir/slack_placed_$round.rpt {
+    report_all_slacks $corners
   }
-  puts "eco_wire: round $rounds, $removed more wires removed, detailed route again"
-  global_route -congestion_report_file $report_dir/congestion.rpt
+  route_changed $changed $round
+  extract_block
+  log_elapsed "extracted, round $round"
+  set violators [slew_violators $slow]
+  puts "eco_wire: round $round, slew misses at $slow after routing: [llength $violators] [lrange $violators 0 9]"
+  if {[llength $violators] == 0} break
+  if {$round >= $::env(ECO_WIRE_ROUNDS)} {
+    puts "eco_wire: [llength $violators] pins stay over the slew limit after $round rounds"
+    break
+  }
+  incr round
 }
 
 global_connect
@@ -324,16 +417,9 @@ log_elapsed saved
 # Extracted timing
 # ------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $report_dir/$top.spef
-foreach corner $corners {
-  read_spef -corner $corner $report_dir/$top.spef
-}
 report_to $report_dir/slack_by_clock.rpt {
   report_all_slacks $corners
 }
-puts "eco_wire: slew misses at $slow after routing: [llength [slew_violators $slow]]"
 report_to $report_dir/paths.rpt {
   foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end
