@@ -160,3 +160,40 @@ constrained and ``rtl`` pass again. The ``rtl`` failure of run 22
 therefore came with the undriven port. The two slew misses remain and
 need a second round of the stage. The project checks were not run on
 run 22b, and it is not a run from an empty build folder.
+
+6 Run 22c, the stage in rounds
+==============================
+
+Run 22c copies run 22's stages up to ``eco_vt`` into a scratch build
+folder and runs ``make eco_wire THREADS=8`` with the stage of commit
+7b51dc4, which looks again at the slew limit after each route and
+extraction, for at most ``ECO_WIRE_ROUNDS`` (3) rounds, and puts the
+input pins of a driver that has no larger twin behind one buffer. Only
+``eco_wire`` ran; ``eco_vt``'s database is run 22's. The stage's own
+lines:
+
+::
+
+  eco_wire: round 1, 4 pins over the slew limit at SS
+  eco_wire: _099968_/Y over the slew limit, driver _099968_ now INVx2_ASAP7_75t_SL
+  eco_wire: round 1, 3 buffers added, 1 drivers upsized
+  eco_wire: round 1, 37 cells beside the new ones, 62 wires removed
+  eco_wire: detailed route stopped: DRT-1231
+  eco_wire: round 1, 0 router violations
+  eco_wire: round 1, slew misses at SS after routing: 2 _105972_/A hold10163/Y
+  eco_wire: hold10163/Y over the slew limit, driver not upsized (eco: cell name HB4xp67_ASAP7_75t_R not understood); its net's input pins get a buffer
+  eco_wire: round 2, net10163, 1 pins behind a buffer at 86.5 170.5 um
+  eco_wire: round 2, 11 cells beside the new ones, 18 wires removed
+  eco_wire: round 2, 0 router violations
+  eco_wire: round 2, slew misses at SS after routing: 0
+
+Round 1 repeats run 22b: the same cells, the same two misses. The second
+round puts ``_105972_/A`` behind a ``BUFx4`` and clears both pins, since
+the hold cell then drives the short wire to the new buffer. The stage's
+slacks after round 2, on its own extraction: setup at SS +15.6 ps
+(``core_clk``), hold +9.2 ps at SS and +2.4 ps at FF (``core_clk``), as
+in run 22b. The stage took 3,695 s, of which 1,578 s is the second
+round's detailed route for one buffer: each detailed route of the block
+costs about 25 minutes however small the change. The final stage and
+the sign-off command were not run on run 22c; run 23 builds the whole
+flow of this commit from an empty build folder.

@@ -63,6 +63,8 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      folder (b2a1767)                      failed
 22b  Run 22's folder, eco_wire fixed      sign-off,     +15.6     0         +2.4     0         0          -
      (b745e07)                             failed
+22c  Run 22's stages, eco_wire in        eco_wire      +15.6     0         +2.4     0         0          -
+     rounds, 0 slew misses (7b51dc4)       stage
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -117,7 +119,8 @@ The runs that decided something are described in these records:
 - *Run 22, make signoff from an empty build folder* (run 22): the release
   run of commit b2a1767, its ``SIGNOFF FAIL`` verdict, the slew buffer that
   left ``llr_rsp_data[225]`` undriven, the route that did not repeat run
-  17's, and run 22b with the fix to ``eco_wire``.
+  17's, run 22b with the fix to ``eco_wire``, and run 22c with the
+  stage in rounds.
 
 The picture ``routed.png`` shows run 22b's final database (commit b745e07), fill
 included, without the power grid, and ``routed_small.png`` is the same at
