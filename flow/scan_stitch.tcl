@@ -207,9 +207,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   move_input [$port_buffer findITerm A] $previous
 }
 
-# Unloaded tie cells
+# Unloaded tie cells, by net name: the order of the deletions sets the
+# database's free slots, and with them the identifiers that later cells
+# take, so an order by object handle (a memory address) made each run's
+# database differ from the last
+set released_by_name [dict create]
+foreach net $released {
+  dict set released_by_name [$net getName] $net
+}
 set removed_ties 0
-foreach net [lsort -unique $released] {
+foreach name [lsort [dict keys $released_by_name]] {
+  set net [dict get $released_by_name $name]
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
