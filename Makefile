@@ -210,7 +210,7 @@ $(ECO_VT_DB): $(BUILD)/eco_vt/inputs.sha256
 # The test clock port's net and the nets that the swaps left over their
 # slew limit get a buffer, and only their nets are routed again
 $(BUILD)/eco_wire/inputs.sha256: $(ECO_VT_DB) FORCE
-	$(call stamp,$(ECO_VT_DB) $(BUILD)/eco/$(TOP).spef $(SDC) flow/eco_wire.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/eco.tcl,\
+	$(call stamp,$(ECO_VT_DB) $(BUILD)/eco/$(TOP).spef $(SDC) flow/eco_wire.tcl flow/extract.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/eco.tcl,\
 	  $(TOOLS) $(foreach setting,$(ROUTE_SETTINGS) $(ECO_WIRE_SETTINGS),$(setting)=$($(setting))))
 
 $(ECO_WIRE_DB): $(BUILD)/eco_wire/inputs.sha256

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib timing.tcl]
 source [file join [file dirname [info script]] lib eco.tcl]
+set flow_dir [file dirname [info script]]
 
 # What the threshold-voltage swaps cannot reach needs a new cell and new
 # wires: the scan_clk port net in shift, and nets whose driver is
@@ -347,10 +348,23 @@ proc route_changed {changed round} {
   }
 }
 
-# Extracts the routed block and reads its parasitics at every corner
+# Extracts the routed block and reads its parasitics at every corner.
+# extract_parasitics drops the router's patches from the database it
+# reads, so that a database saved after it breaks the min-area and
+# corner-spacing rules wherever a patch stood (run 24: 25,933 Min_Area
+# markers on M2 in the sign-off's routing check). The block is
+# therefore extracted from a written copy, in a session of its own
+# (flow/extract.tcl), and this session reads back only the SPEF; its
+# own database keeps every patch for the next round and for the save.
 proc extract_block {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::report_dir/$::top.spef
+  set copy $::report_dir/extract_copy.odb
+  write_db $copy
+  set ::env(EXTRACT_DB)   $copy
+  set ::env(EXTRACT_SPEF) $::report_dir/$::top.spef
+  set ::env(QT_QPA_PLATFORM) offscreen
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
+  file delete $copy
   foreach corner $::corners {
     read_spef -corner $corner $::report_dir/$::top.spef
   }
