@@ -61,10 +61,16 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      LVT or RVT, seven buffers (fd9eb0d)
 22   Run 21's flow from an empty build     sign-off,     +15.6     0         +2.4     0         0          -
      folder (b2a1767)                      failed
-22b  Run 22's folder, eco_wire fixed      sign-off,     +15.6     0         +2.4     0         0          -
+22b  Run 22's folder, eco_wire fixed       sign-off,     +15.6     0         +2.4     0         0          -
      (b745e07)                             failed
-22c  Run 22's stages, eco_wire in        eco_wire      +15.6     0         +2.4     0         0          -
-     rounds, 0 slew misses (7b51dc4)       stage
+22c  Run 22's stages, eco_wire in          eco_wire      +15.6     0         +2.4     0         0          -
+     rounds, 0 slew misses (7b51dc4)         stage
+23   Commit 7b51dc4 from an empty build    eco_wire,     +16.9     0         +6.2     0         -          -
+     folder                                cut off
+24   Commit bd8c888 from an empty build    sign-off,     +13.5     0         +3.3     0         patches    -
+     folder, stitch stage repeats          failed                                               dropped
+24b  Run 24's folder, eco_wire extracts    sign-off,     +13.5     0         +3.3     0         0          -
+     a copy (1d38698)                      passed
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -121,8 +127,13 @@ The runs that decided something are described in these records:
   left ``llr_rsp_data[225]`` undriven, the route that did not repeat run
   17's, run 22b with the fix to ``eco_wire``, and run 22c with the
   stage in rounds.
+- *Runs 23 and 24, make signoff from an empty build folder* (runs 23, 24
+  and 24b): run 23 cut off with its machine, the stitch stage made to
+  repeat, run 24's ``SIGNOFF FAIL`` on the router's patches that the
+  extraction in ``eco_wire`` dropped, and run 24b with the stage
+  extracting a copy.
 
-The picture ``routed.png`` shows run 22b's final database (commit b745e07), fill
+The picture ``routed.png`` shows run 24b's final database (commit 1d38698), fill
 included, without the power grid, and ``routed_small.png`` is the same at
 a smaller size; ``make layout-image`` writes both from the final
 database.
