@@ -45,19 +45,19 @@ The following table gives the clock latency to the port registers of each
 port group, the registers that capture from its inputs or launch to its
 outputs, as the late arrival of the rising edge from the clock pin, with
 the SDC's 5% late derate on the clock path and extracted parasitics. It
-comes from ``make port-latency`` on the final database of run 21 (commit
-fd9eb0d), which passed the sign-off command; the ``core_clk`` tree still
-misses its skew and insertion targets. The controller balances its clocks to
+comes from ``make port-latency`` on the final database of run 24b (commit
+1d38698); the ``core_clk`` tree still misses its skew and insertion
+targets. The controller balances its clocks to
 the mean, and the spread within each group is part of the block's port
 budget. The timing models state the same insertion as clock tree paths.
 
 =========  ===============  =========  ======================  ======================  ======================
 Clock      Ports            Registers  SS min / mean / max ps  TT min / mean / max ps  FF min / mean / max ps
 =========  ===============  =========  ======================  ======================  ======================
-ch0_rclk   ``ch0_*``        38         212.3 / 223.1 / 227.9   152.2 / 159.0 / 163.4   118.9 / 123.8 / 127.8
-ch1_rclk   ``ch1_*``        38         221.0 / 223.6 / 226.6   157.1 / 159.4 / 162.5   121.7 / 124.0 / 126.8
-core_clk   ``llr_*, cw_*``  304        331.0 / 406.3 / 422.3   241.1 / 306.0 / 321.4   190.9 / 250.1 / 265.7
-hclk       ``h*, irq``      89         134.6 / 208.8 / 225.6    94.3 / 146.8 / 159.0    72.8 / 113.6 / 123.5
+ch0_rclk   ``ch0_*``        38         212.4 / 223.3 / 228.0   152.4 / 159.2 / 163.5   119.0 / 123.9 / 127.8
+ch1_rclk   ``ch1_*``        38         221.1 / 223.7 / 226.8   157.2 / 159.6 / 162.6   121.8 / 124.0 / 127.0
+core_clk   ``llr_*, cw_*``  304        326.6 / 407.9 / 424.7   237.8 / 307.3 / 324.0   188.4 / 251.2 / 268.0
+hclk       ``h*, irq``      89         141.8 / 215.6 / 232.8    99.2 / 151.3 / 163.9    76.2 / 116.8 / 127.0
 =========  ===============  =========  ======================  ======================  ======================
 
 The channel inputs are budgeted with a 60 ps minimum delay from the PHY's
@@ -71,10 +71,10 @@ own minimum input delays.
 =========  ===============  ========  ========  ========
 Clock      Inputs           SS (ps)   TT (ps)   FF (ps)
 =========  ===============  ========  ========  ========
-ch0_rclk   ``ch0_*``        15.4      18.3      19.9
-ch1_rclk   ``ch1_*``        22.6      21.7      22.2
-core_clk   ``llr_*, cw_*``  41.0      29.7      16.5
-hclk       ``h*``           66.8      39.8      26.5
+ch0_rclk   ``ch0_*``        15.5      18.2      19.5
+ch1_rclk   ``ch1_*``        22.3      21.5      22.0
+core_clk   ``llr_*, cw_*``  40.1      26.8      14.0
+hclk       ``h*``           66.9      40.0      26.9
 =========  ===============  ========  ========  ========
 
 2.2 Test controls and scan
@@ -139,19 +139,19 @@ controller must feed the block at that spacing or closer. The 2% is the
 block's own share, so the controller's drop to the feed points adds to it
 and must be budgeted at the top.
 
-The power and drop of run 21 (commit fd9eb0d), from the sign-off run at TT
+The power and drop of run 24b (commit 1d38698), from the sign-off run at TT
 on the functional workload, are given in the following table. The figures
 rest on the SRAMs' typical-only Liberty views and are estimates. The clock
 figure is the power of the 2,315 cells on the
 clock networks, and both drops are at the channel 1 FIFO.
 
 =====================================  ===================
-Figure                                 Run 21
+Figure                                 Run 24b
 =====================================  ===================
 Power in ``func``                      79.7 mW
 Of which macros                        58.2 mW
 Of which clock                         6.8 mW
-Leakage                                2.5 mW
+Leakage                                2.6 mW
 Static drop, VDD                       1.04% (7.3 mV)
 Static drop, VSS                       1.09% (7.6 mV)
 =====================================  ===================
@@ -224,31 +224,31 @@ registers, which is later by the clock insertion of the model.
 ==============
 
 Hold buffers by clock domain and cause, from ``check_hold_buffers`` on the
-final database of run 21 (commit fd9eb0d), are given in the following
+final database of run 24b (commit 1d38698), are given in the following
 table. A buffer belongs to the domain of the endpoints that it reaches,
 and a buffer whose endpoints lie in two domains is a shift crossing of
 both. Scan hops are the paths between neighbours on a chain; shift
 crossings are repaired in the ``shift`` mode alone. Shares are of the
-standard-cell area, 11,569.5 um2 without taps, fill and SRAMs. The limit
+standard-cell area, 11,595.4 um2 without taps, fill and SRAMs. The limit
 is 10%.
 
 ========================  ===============  =======  ========  =======
 Domain                    Cause            Buffers  um2       Share
 ========================  ===============  =======  ========  =======
 ch0_rclk                  SRAM input       62       6.33      0.05%
-ch0_rclk                  register data    121      12.35     0.11%
+ch0_rclk                  register data    120      12.25     0.11%
 ch0_rclk                  scan hop         99       10.10     0.09%
 ch1_rclk                  SRAM input       65       6.63      0.06%
 ch1_rclk                  register data    121      12.35     0.11%
 ch1_rclk                  scan hop         94       9.59      0.08%
-core_clk                  SRAM input       262      26.74     0.23%
-core_clk                  register data    1,362    139.01    1.20%
-core_clk                  scan hop         4,259    434.67    3.76%
+core_clk                  SRAM input       233      23.78     0.21%
+core_clk                  register data    1,640    166.65    1.44%
+core_clk                  scan hop         4,287    437.53    3.77%
 hclk                      register data    105      10.72     0.09%
 hclk                      scan hop         18       1.84      0.02%
 ch0_rclk and core_clk     shift crossing   5        0.51      0.00%
 ch1_rclk and core_clk     shift crossing   5        0.51      0.00%
 core_clk and hclk         shift crossing   1        0.10      0.00%
-All                                        6,579    671.45    5.80%
+All                                        6,855    698.89    6.03%
 ========================  ===============  =======  ========  =======
 
