@@ -45,8 +45,8 @@ The following table gives the clock latency to the port registers of each
 port group, the registers that capture from its inputs or launch to its
 outputs, as the late arrival of the rising edge from the clock pin, with
 the SDC's 5% late derate on the clock path and extracted parasitics. It
-comes from ``make port-latency`` on the final database of run 24b (commit
-1d38698); the ``core_clk`` tree still misses its skew and insertion
+comes from ``make port-latency`` on the final database of run 25 (commit
+5fe99c7); the ``core_clk`` tree still misses its skew and insertion
 targets. The controller balances its clocks to
 the mean, and the spread within each group is part of the block's port
 budget. The timing models state the same insertion as clock tree paths.
@@ -139,14 +139,14 @@ controller must feed the block at that spacing or closer. The 2% is the
 block's own share, so the controller's drop to the feed points adds to it
 and must be budgeted at the top.
 
-The power and drop of run 24b (commit 1d38698), from the sign-off run at TT
+The power and drop of run 25 (commit 5fe99c7), from the sign-off run at TT
 on the functional workload, are given in the following table. The figures
 rest on the SRAMs' typical-only Liberty views and are estimates. The clock
 figure is the power of the 2,315 cells on the
 clock networks, and both drops are at the channel 1 FIFO.
 
 =====================================  ===================
-Figure                                 Run 24b
+Figure                                 Run 25
 =====================================  ===================
 Power in ``func``                      79.7 mW
 Of which macros                        58.2 mW
@@ -224,7 +224,7 @@ registers, which is later by the clock insertion of the model.
 ==============
 
 Hold buffers by clock domain and cause, from ``check_hold_buffers`` on the
-final database of run 24b (commit 1d38698), are given in the following
+final database of run 25 (commit 5fe99c7), are given in the following
 table. A buffer belongs to the domain of the endpoints that it reaches,
 and a buffer whose endpoints lie in two domains is a shift crossing of
 both. Scan hops are the paths between neighbours on a chain; shift

@@ -71,6 +71,8 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      folder, stitch stage repeats          failed                                               dropped
 24b  Run 24's folder, eco_wire extracts    sign-off,     +13.5     0         +3.3     0         0          -
      a copy (1d38698)                      passed
+25   Commit 5fe99c7 from an empty build    sign-off,     +13.5     0         +3.3     0         0          -
+     folder, release run                   passed
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -132,8 +134,12 @@ The runs that decided something are described in these records:
   repeat, run 24's ``SIGNOFF FAIL`` on the router's patches that the
   extraction in ``eco_wire`` dropped, and run 24b with the stage
   extracting a copy.
+- *Run 25, release run* (run 25): ``make signoff`` of commit 5fe99c7
+  from an empty build folder, its ``SIGNOFF PASS`` verdict and project
+  steps, and the comparison with run 24b and the README.
 
-The picture ``routed.png`` shows run 24b's final database (commit 1d38698), fill
+The picture ``routed.png`` shows run 25's final database (commit 5fe99c7; run
+24b's gives the same file byte for byte), fill
 included, without the power grid, and ``routed_small.png`` is the same at
 a smaller size; ``make layout-image`` writes both from the final
 database.

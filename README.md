@@ -10,109 +10,112 @@ buffers per channel and serves the LDPC decoder's read port with one
 one flat level, `kerikeri_llr`, in ASAP7 with `core_clk` at 1.0 GHz, 19
 SRAM macros and about 63,000 cells, on a 177.12 x 265.68 um outline.
 
-![Routed kerikeri_llr, run 24b](runs/routed_small.png)
+![Routed kerikeri_llr, run 25](runs/routed_small.png)
 
-The final database of run 24b (commit 1d38698, built in run 24's
-folder), fill included: banks in the east, FIFOs at the west edge, the
-LLR table at the midline, and the three M7 corridors dark.
+The final database of run 25, the release run (commit 5fe99c7, from an
+empty build folder), fill included: banks in the east, FIFOs at the west
+edge, the LLR table at the midline, and the three M7 corridors dark.
 
 ## Targets and results
 
 The block is **not signed off**: the `core_clk` tree misses the
 specification's skew and insertion (`check_clocks`), a listed miss after
-fifteen tree variants, and the sign-off command's PASS below comes from
-run 24b, which rebuilt only the `eco_wire` stage and those after it in
-the build folder of run 24, not from an empty folder.
+fifteen tree variants, so the pending list is not empty and the sign-off
+command's `--release` run was not made.
 
-Run 24, `make signoff` from an empty build folder on commit bd8c888
-(13,683 s on 8 threads), gave `SIGNOFF FAIL` with 25 checks passed and
-routing, DRC and LVS failed: the `eco_wire` stage saved its database
-after an extraction, which drops the router's patches (record of runs
-23 and 24). Every other check of the command passed, and of the
-project's steps only `check_clocks` failed. Run 24b reran `eco_wire`,
-which now extracts a written copy in a session of its own, with the
-final stage, the sign-off command and the project's steps, on commit
-1d38698: `SIGNOFF PASS kerikeri_llr: 28 passed`. Its stages up to `eco_vt` are run 24's, and the
-stages repeat: the stitch stage now writes one database for one
-placement (record of runs 23 and 24, section 2). The table gives each
-target against run 24b; figures are sign-off's unless a project check
-is named.
+Run 25, `make signoff` of commit 5fe99c7 on a fresh clone with an empty
+build folder (13,953 s on 8 threads), gave `SIGNOFF PASS kerikeri_llr:
+28 passed`, and of the project's steps only `check_clocks` failed
+(record of run 25). The table gives each target against run 25;
+figures are sign-off's unless a project check is named. Runs 24 and 24b
+(record of runs 23 and 24) came before it: run 24 failed routing, DRC
+and LVS on router patches that the `eco_wire` stage dropped, and run
+24b, that stage fixed in run 24's build folder, gave the figures that
+run 25 repeats.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 24b, 1d38698 | met |
-| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 24b, 1d38698 | met |
-| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 24b, 1d38698 | met |
-| Crossings, structure | pass | pass | sign-off, run 24b, 1d38698 | met |
-| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 24b, 1d38698 | met |
-| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 24b, 1d38698 | set |
-| Setup at SS, 5% OCV, `func` | 0 ps | +13.5 ps | sign-off, run 24b, 1d38698 | met |
-| Hold at SS, TT, FF, `func` | 0 ps | +6.3, +6.6, +3.3 ps | sign-off, run 24b, 1d38698 | met |
-| Hold, `shift` | 0 ps | +6.3, +6.6, +3.3 ps | sign-off, run 24b, 1d38698 | met |
-| Slew and capacitance | Liberty's limits | 0 pins over at every corner in both modes, worst 319.9 ps at SS against 320; capacitance passes | sign-off, run 24b, 1d38698 | met |
-| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 24b, 1d38698 | met |
-| Port registers near mean clock arrival | 50 ps | `core_clk` 48.3 ps at SS, 0 of 319 over; channels and `hclk` pass | sign-off, run 24b, 1d38698 | met |
-| Clock-pin slew at TT | 60 ps | 53.9 ps | sign-off, run 24b, 1d38698 | met |
-| Shift port budgets against mean arrival | specification's | pass | sign-off, run 24b, 1d38698 | met |
-| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 162.2 ps and 437.7 ps at SS, 99.9 ps of skew at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (60.5, 30.4, 26.9 ps at SS) | `check_clocks`, run 24b, 1d38698 | missed |
-| Hold buffers | under 10% of cell area, by domain and cause | 6,855 buffers, 698.9 um2, 6.03%; `core_clk` 5.42% (scan hops 3.77%), channels 0.25% each, `hclk` 0.11% | `check_hold_buffers`, run 24b, 1d38698 | met |
-| SLVT share, flavours | 28% of cells or fewer; flops and clock buffers LVT or RVT | SLVT 0.31% of cells; every flop, latch and clock cell LVT or RVT | `check_vt`, run 24b, 1d38698 | met |
-| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 24b, 1d38698 | met |
-| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 24b, 1d38698 | met |
-| M7 corridors | no block wire inside | 0 shapes inside, 16,856 um of M7 outside | `check_routing`, run 24b, 1d38698 | met |
-| Routing, LVS | clean | 0 router violations, opens and shorts; LVS passes (wires traced to the cells' pins, no device extraction in the kit) | sign-off, run 24b, 1d38698 | met |
-| DRC | clean | pass: 258 rules on the 98 of 486 windows that the command draws | sign-off, run 24b, 1d38698 | met |
-| Static IR drop | 2% per rail | VDD 1.04%, VSS 1.09%, both at the channel 1 FIFO | sign-off, run 24b, 1d38698 | met |
-| Macro power | at or above the specification's | pass | sign-off `power`, run 24b, 1d38698 | met |
-| Power | none | 79.7 mW on the workload | sign-off, run 24b, 1d38698 | reported |
-| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 24b, 1d38698 | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS kerikeri_llr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults | `make signoff`, run 24b, 1d38698 | met |
-| Sign-off command, empty build folder | SIGNOFF PASS | SIGNOFF FAIL kerikeri_llr: 25 passed; failed: routing, drc, lvs | `make signoff`, run 24, bd8c888 | missed |
-| Project checks | every step passes | 12 passed, 1 failed: `check_clocks` (`core_clk`, row above); `views`, `check_timing_model`, `check_floorplan`, `port-latency`, `check_hold_buffers`, `check_routing`, `check_vt`, `check_resets`, `check_scan`, `scan-shift`, `reset-sim-final` pass | `make signoff`, run 24b, 1d38698 | missed |
+| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 25, 5fe99c7 | met |
+| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 25, 5fe99c7 | met |
+| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 25, 5fe99c7 | met |
+| Crossings, structure | pass | pass | sign-off, run 25, 5fe99c7 | met |
+| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 25, 5fe99c7 | met |
+| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 25, 5fe99c7 | set |
+| Setup at SS, 5% OCV, `func` | 0 ps | +13.5 ps | sign-off, run 25, 5fe99c7 | met |
+| Hold at SS, TT, FF, `func` | 0 ps | +6.3, +6.6, +3.3 ps | sign-off, run 25, 5fe99c7 | met |
+| Hold, `shift` | 0 ps | +6.3, +6.6, +3.3 ps | sign-off, run 25, 5fe99c7 | met |
+| Slew and capacitance | Liberty's limits | 0 pins over at every corner in both modes, worst 319.9 ps at SS against 320; capacitance passes | sign-off, run 25, 5fe99c7 | met |
+| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 25, 5fe99c7 | met |
+| Port registers near mean clock arrival | 50 ps | `core_clk` 48.3 ps at SS, 0 of 319 over; channels and `hclk` pass | sign-off, run 25, 5fe99c7 | met |
+| Clock-pin slew at TT | 60 ps | 53.9 ps | sign-off, run 25, 5fe99c7 | met |
+| Shift port budgets against mean arrival | specification's | pass | sign-off, run 25, 5fe99c7 | met |
+| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 162.2 ps and 437.7 ps at SS, 99.9 ps of skew at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (60.5, 30.4, 26.9 ps at SS) | `check_clocks`, run 25, 5fe99c7 | missed |
+| Hold buffers | under 10% of cell area, by domain and cause | 6,855 buffers, 698.9 um2, 6.03%; `core_clk` 5.42% (scan hops 3.77%), channels 0.25% each, `hclk` 0.11% | `check_hold_buffers`, run 25, 5fe99c7 | met |
+| SLVT share, flavours | 28% of cells or fewer; flops and clock buffers LVT or RVT | SLVT 0.31% of cells; every flop, latch and clock cell LVT or RVT | `check_vt`, run 25, 5fe99c7 | met |
+| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 25, 5fe99c7 | met |
+| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 25, 5fe99c7 | met |
+| M7 corridors | no block wire inside | 0 shapes inside, 16,856 um of M7 outside | `check_routing`, run 25, 5fe99c7 | met |
+| Routing, LVS | clean | 0 router violations, opens and shorts; LVS passes (wires traced to the cells' pins, no device extraction in the kit) | sign-off, run 25, 5fe99c7 | met |
+| DRC | clean | pass: 258 rules on the 98 of 486 windows that the command draws | sign-off, run 25, 5fe99c7 | met |
+| Static IR drop | 2% per rail | VDD 1.04%, VSS 1.09%, both at the channel 1 FIFO | sign-off, run 25, 5fe99c7 | met |
+| Macro power | at or above the specification's | pass | sign-off `power`, run 25, 5fe99c7 | met |
+| Power | none | 79.7 mW on the workload | sign-off, run 25, 5fe99c7 | reported |
+| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 25, 5fe99c7 | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS kerikeri_llr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults | `make signoff`, run 25, 5fe99c7 | met |
+| Sign-off command, empty build folder | SIGNOFF PASS | SIGNOFF PASS kerikeri_llr: 28 passed, from a fresh clone | `make signoff`, run 25, 5fe99c7 | met |
+| Project checks | every step passes | 12 passed, 1 failed: `check_clocks` (`core_clk`, row above); `views`, `check_timing_model`, `check_floorplan`, `port-latency`, `check_hold_buffers`, `check_routing`, `check_vt`, `check_resets`, `check_scan`, `scan-shift`, `reset-sim-final` pass | `make signoff`, run 25, 5fe99c7 | missed |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
 derate, so those figures are estimates, as are SRAM power and IR drop.
-`make port-latency` ran in run 24b's `make signoff`; the integration
+`make port-latency` ran in run 25's `make signoff`; the integration
 notes give its figures.
 
 ## RTL freeze
 
 The RTL is frozen at its state of commit 3696e5d, unchanged since then and
-through run 24b. The runs of this pass asked for no RTL change. A later
+through run 25. The runs of this pass asked for no RTL change. A later
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
 ## Release 1.0
 
-Release 1.0 has not been made. Its run from a fresh clone with an empty
-build folder, run 24 on commit bd8c888, took 3 h 48 min on 8 threads and
-gave `SIGNOFF FAIL` (record of runs 23 and 24), so the command's
-`--release` run was not made, and the pending list also still holds the
-`core_clk` tree row. What stands open for the release:
+Release 1.0 is built from commit 5fe99c7 by run 25: `make signoff` once
+on a fresh clone with an empty build folder and an empty home folder,
+13,953 s (3 h 53 min) on 8 threads. The commits after it change only
+records and documentation. Every figure in the table of targets comes
+from that run, and each agrees with the README's figures before it,
+which named run 24b (record of run 25, section 5).
 
-- The router's patches that `eco_wire` dropped in run 24: fixed in the
-  stage (commit 1d38698); run 24b gives `SIGNOFF PASS` with it, in run 24's
-  build folder, not from an empty one.
-- The `core_clk` tree's skew and insertion (`check_clocks`).
-- A run of commit 1d38698 or later from an empty build folder, which
-  takes about 3 h 50 min on 8 threads.
+The sign-off command's verdict on it is `SIGNOFF PASS kerikeri_llr: 28
+passed`, both modes at every corner (not applicable: lock, frozen,
+antenna, rebuilt, levels, faults). Of the project's steps, 12 pass.
+
+**The block is not signed off.** One item is open:
+
+- `core_clk` skew and insertion (`check_clocks`): 162.2 and 437.7 ps at
+  SS, 117.7 and 324.0 ps at TT, 99.9 and 268.0 ps at FF, against 80 and
+  350 ps. Cause: the wires from the midline taps to the north and south
+  edges and the spread of the clock gates' subtrees (record of the tree
+  rework). It is the only row of `signoff/pending`, so the command's
+  `--release` run was not made.
 
 ## Open items
 
 - The `core_clk` tree misses the specification's skew and insertion
-  (`check_clocks`, run 24b: 162.2 and 437.7 ps at SS) after fifteen
+  (`check_clocks`, run 25: 162.2 and 437.7 ps at SS) after fifteen
   variants (record of the tree rework); it stays in `signoff/pending`
   with its figures and cause.
 - Hold is at its thinnest on scan hops: +3.3 ps at FF in both modes, from
   `g_channel[1].u_crossbar.bank_wr_data[93]` to
   `u_mapper.g_cell[58].sense_index[2]/SI`, and +6.3 ps at SS inside a
-  lane (run 24b). A top that times the block flat may read it a few ps
+  lane (run 25). A top that times the block flat may read it a few ps
   worse.
-- Release 1.0 has not been made (section above): run 24 from an empty
-  build folder failed sign-off on the dropped patches.
+- Release 1.0 (run 25) is not signed off: the `core_clk` row above
+  keeps the pending list open, and the command's `--release` run was
+  not made.
 - `eco_wire` works in rounds, for at most three: after each route and
   extraction it looks again at the slew limit. Run 22c needed two rounds
-  on run 22's stages; run 24 needed one. A second round costs about 25
+  on run 22's stages; runs 24, 24b and 25 needed one. A second round costs about 25
   minutes of detailed routing.
 - A subtree balance ahead of hold repair met the skew limit at the tree
   stage in a trial (record of the tree rework, section 4); it is not in
@@ -178,10 +181,10 @@ share (`check_vt`), reset nets (`check_resets`), scan chains and lockups
 reset simulation of the final netlist (`reset-sim-final`), the floorplan
 check on the final database (`check_floorplan`), clock latency to the port
 registers (`port-latency`), and the hand-off views with their model check.
-Run 24 took 3 h 48 min from an empty build folder on 8 threads, of it
-about 62 minutes in the route stage, 51 in the ECO stage's reroute, 39 in
-`eco_wire` (two detailed routes after a DRT-1231 stop) and 33 in the
-sign-off command. The detailed router takes about 32 GB: run no second route beside
+Run 25 took 3 h 53 min from an empty build folder on 8 threads, of it
+about 65 minutes in the route stage, 54 in the ECO stage's reroute, 43 in
+`eco_wire` (two detailed routes after a DRT-1231 stop), 28 in the
+sign-off command and 21 in the project's steps after it. The detailed router takes about 32 GB: run no second route beside
 it on a machine of 47 GB. `make
 power-sources` writes the IR-drop feed points, one per rail every 50 um on
 the M9 straps, into `signoff/kerikeri_llr.power.toml`.
