@@ -61,8 +61,7 @@ run 25 repeats.
 | Macro power | at or above the specification's | pass | sign-off `power`, run 25, 5fe99c7 | met |
 | Power | none | 79.7 mW on the workload | sign-off, run 25, 5fe99c7 | reported |
 | Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 25, 5fe99c7 | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS kerikeri_llr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults | `make signoff`, run 25, 5fe99c7 | met |
-| Sign-off command, empty build folder | SIGNOFF PASS | SIGNOFF PASS kerikeri_llr: 28 passed, from a fresh clone | `make signoff`, run 25, 5fe99c7 | met |
+| Sign-off command, empty build folder | SIGNOFF PASS | SIGNOFF PASS kerikeri_llr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults | `make signoff` from a fresh clone, run 25, 5fe99c7 | met |
 | Project checks | every step passes | 12 passed, 1 failed: `check_clocks` (`core_clk`, row above); `views`, `check_timing_model`, `check_floorplan`, `port-latency`, `check_hold_buffers`, `check_routing`, `check_vt`, `check_resets`, `check_scan`, `scan-shift`, `reset-sim-final` pass | `make signoff`, run 25, 5fe99c7 | missed |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
