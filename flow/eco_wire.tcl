@@ -35,6 +35,41 @@ report_to $report_dir/slack_before.rpt {
   report_all_slacks $corners
 }
 
+# ------------------------------------------------------------------
+# Trunk rule
+# ------------------------------------------------------------------
+
+# The tree stage gives the clock trunks a rule of double spacing
+# (flow/cts.tcl). The cells' own pins do not keep that spacing to the
+# rails: BUFx16f's input shape on M1 stands 18 nm from the VSS rail, the
+# layer's minimum. The full routes of the route and eco stages end clean
+# with the rule, but in run 26 this stage's incremental route marked the
+# trunks' pin accesses beside a rail as spacing violations from its
+# first pass on, and still at the same places after the trunks were
+# routed again three times (77 Metal Spacing markers on M1 and M2, every
+# one between a trunk net and VDD or VSS, with the cell's pin shape in
+# the marker). The trunks are routed already, so the rule comes off
+# every net for this stage's routes and goes back on before the save. A trunk net whose wire this stage removes is routed
+# again at the default rule, and the log names it.
+set trunk_rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set trunk_rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco_wire: rule taken off [dict size $trunk_rules] trunk nets for the incremental route"
+
+# Removes a net's wire; a trunk net is named
+proc destroy_wire {net} {
+  if {[dict exists $::trunk_rules [$net getName]]} {
+    dict set ::trunk_rerouted [$net getName] 1
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+set trunk_rerouted [dict create]
+
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
@@ -232,7 +267,7 @@ proc remove_wires {insts} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
       if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+        destroy_wire $net
         incr removed
       }
     }
@@ -333,7 +368,7 @@ proc route_changed {changed round} {
         foreach name $nets {
           set net [$block findNet $name]
           if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+            destroy_wire $net
             incr removed
           }
         }
@@ -420,6 +455,17 @@ while 1 {
   }
   incr round
 }
+
+# The trunk rule back on its nets, for the views written from this
+# database
+dict for {name rule} $trunk_rules {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_wire: the trunk net $name is gone"
+  }
+  $net setNonDefaultRule $rule
+}
+puts "eco_wire: trunk rule back on [dict size $trunk_rules] nets; routed again at the default rule: [llength [dict keys $trunk_rerouted]] [lsort [dict keys $trunk_rerouted]]"
 
 global_connect
 require_supplies
