@@ -45,20 +45,19 @@ The following table gives the clock latency to the port registers of each
 port group, the registers that capture from its inputs or launch to its
 outputs, as the late arrival of the rising edge from the clock pin, with
 the SDC's 5% late derate on the clock path and extracted parasitics. It
-comes from ``make port-latency`` on the final database of run 25 (commit
-5fe99c7), release 1.0, whose ``core_clk`` tree misses its skew and
-insertion targets. The redesigned tree of specification section 8 has no
-final database yet, so no figure here is from it. The controller balances its clocks to
+comes from ``make port-latency`` on the final database of run 27 (commit
+59a5d17), release 1.1, with the ``core_clk`` tree of specification
+section 8. The controller balances its clocks to
 the mean, and the spread within each group is part of the block's port
 budget. The timing models state the same insertion as clock tree paths.
 
 =========  ===============  =========  ======================  ======================  ======================
 Clock      Ports            Registers  SS min / mean / max ps  TT min / mean / max ps  FF min / mean / max ps
 =========  ===============  =========  ======================  ======================  ======================
-ch0_rclk   ``ch0_*``        38         212.4 / 223.3 / 228.0   152.4 / 159.2 / 163.5   119.0 / 123.9 / 127.8
-ch1_rclk   ``ch1_*``        38         221.1 / 223.7 / 226.8   157.2 / 159.6 / 162.6   121.8 / 124.0 / 127.0
-core_clk   ``llr_*, cw_*``  304        326.6 / 407.9 / 424.7   237.8 / 307.3 / 324.0   188.4 / 251.2 / 268.0
-hclk       ``h*, irq``      89         141.8 / 215.6 / 232.8    99.2 / 151.3 / 163.9    76.2 / 116.8 / 127.0
+ch0_rclk   ``ch0_*``        38         212.7 / 224.2 / 229.1   152.5 / 159.8 / 164.3   119.0 / 124.3 / 128.4
+ch1_rclk   ``ch1_*``        38         221.0 / 224.3 / 228.8   157.0 / 160.1 / 164.6   121.9 / 124.9 / 129.2
+core_clk   ``llr_*, cw_*``  304        241.3 / 277.3 / 300.8   185.9 / 211.6 / 229.2   153.0 / 175.3 / 189.3
+hclk       ``h*, irq``      89         135.2 / 209.2 / 226.1    94.7 / 147.1 / 159.4    73.1 / 113.9 / 123.9
 =========  ===============  =========  ======================  ======================  ======================
 
 The channel inputs are budgeted with a 60 ps minimum delay from the PHY's
@@ -72,10 +71,10 @@ own minimum input delays.
 =========  ===============  ========  ========  ========
 Clock      Inputs           SS (ps)   TT (ps)   FF (ps)
 =========  ===============  ========  ========  ========
-ch0_rclk   ``ch0_*``        15.5      18.2      19.5
-ch1_rclk   ``ch1_*``        22.3      21.5      22.0
-core_clk   ``llr_*, cw_*``  40.1      26.8      14.0
-hclk       ``h*``           66.9      40.0      26.9
+ch0_rclk   ``ch0_*``        16.2      17.7      19.3
+ch1_rclk   ``ch1_*``        21.3      20.5      20.8
+core_clk   ``llr_*, cw_*``  54.4      28.4      14.4
+hclk       ``h*``           65.7      38.8      25.7
 =========  ===============  ========  ========  ========
 
 2.2 Test controls and scan
@@ -140,22 +139,23 @@ controller must feed the block at that spacing or closer. The 2% is the
 block's own share, so the controller's drop to the feed points adds to it
 and must be budgeted at the top.
 
-The power and drop of run 25 (commit 5fe99c7), from the sign-off run at TT
-on the functional workload, are given in the following table. The figures
+The power and drop of run 27 (commit 59a5d17), from the sign-off run at TT
+on the functional workload, are given in the following table, with run 25's
+(release 1.0) beside them. The figures
 rest on the SRAMs' typical-only Liberty views and are estimates. The clock
-figure is the power of the 2,315 cells on the
-clock networks, and both drops are at the channel 1 FIFO.
+figure is the power of the cells on the clock networks (1,389 in run 27,
+2,315 in run 25), and both drops are at the channel 1 FIFO.
 
-=====================================  ===================
-Figure                                 Run 25
-=====================================  ===================
-Power in ``func``                      79.7 mW
-Of which macros                        58.2 mW
-Of which clock                         6.8 mW
-Leakage                                2.6 mW
-Static drop, VDD                       1.04% (7.3 mV)
-Static drop, VSS                       1.09% (7.6 mV)
-=====================================  ===================
+=====================================  ===================  ===================
+Figure                                 Run 27               Run 25
+=====================================  ===================  ===================
+Power in ``func``                      77.8 mW              79.7 mW
+Of which macros                        58.2 mW              58.2 mW
+Of which clock                         4.9 mW               6.8 mW
+Leakage                                2.5 mW               2.6 mW
+Static drop, VDD                       1.03% (7.2 mV)       1.04% (7.3 mV)
+Static drop, VSS                       1.08% (7.6 mV)       1.09% (7.6 mV)
+=====================================  ===================  ===================
 
 Power in ``shift`` was not measured.
 
@@ -209,11 +209,13 @@ the clock-to-output of each output and the clock insertion to the block's
 registers, as clock tree paths. The writer keeps only the latest change of
 each output, so hold on paths from the block's outputs reads better at the
 controller than in the block. The run record *Timing models against the
-flat block* gives that gap by corner (up to 16.0 ps at FF and 31.8 ps at SS
-in ``func``), and the controller should keep it as hold margin on those
-paths. An output's model also leaves out the resistance of its pin wire
-into the controller's load, so its clock-to-output can read early by up to
-that wire's delay (14.7 ps at most, on the east port).
+flat block* describes that gap; on the views of run 27 (release 1.1),
+``check_timing_model`` gives it as up to 22.7 ps at SS, 16.1 ps at TT and
+12.2 ps at FF in ``func`` and 31.9 ps at SS in ``shift``, and the
+controller should keep it as hold margin on those paths. An output's model
+also leaves out the resistance of its pin wire into the controller's load,
+so its clock-to-output can read early by up to that wire's delay (15.1 ps
+at most in run 27, on the east port).
 
 The constraints at the ports give the clocks, case analysis, loads and the
 port delays of the interface specification, with no derate and no driver.
@@ -225,31 +227,30 @@ registers, which is later by the clock insertion of the model.
 ==============
 
 Hold buffers by clock domain and cause, from ``check_hold_buffers`` on the
-final database of run 25 (commit 5fe99c7), are given in the following
+final database of run 27 (commit 59a5d17), are given in the following
 table. A buffer belongs to the domain of the endpoints that it reaches,
 and a buffer whose endpoints lie in two domains is a shift crossing of
 both. Scan hops are the paths between neighbours on a chain; shift
 crossings are repaired in the ``shift`` mode alone. Shares are of the
-standard-cell area, 11,595.4 um2 without taps, fill and SRAMs. The limit
-is 10%.
+standard-cell area, 11,159.9 um2 without taps, fill and SRAMs. The limit
+is 10%. Release 1.0 (run 25) had 6,855 buffers, 698.89 um2 and 6.03%.
 
 ========================  ===============  =======  ========  =======
 Domain                    Cause            Buffers  um2       Share
 ========================  ===============  =======  ========  =======
-ch0_rclk                  SRAM input       62       6.33      0.05%
-ch0_rclk                  register data    120      12.25     0.11%
-ch0_rclk                  scan hop         99       10.10     0.09%
+ch0_rclk                  SRAM input       62       6.33      0.06%
+ch0_rclk                  register data    122      12.45     0.11%
+ch0_rclk                  scan hop         97       9.90      0.09%
 ch1_rclk                  SRAM input       65       6.63      0.06%
-ch1_rclk                  register data    121      12.35     0.11%
-ch1_rclk                  scan hop         94       9.59      0.08%
-core_clk                  SRAM input       233      23.78     0.21%
-core_clk                  register data    1,640    166.65    1.44%
-core_clk                  scan hop         4,287    437.53    3.77%
-hclk                      register data    105      10.72     0.09%
+ch1_rclk                  register data    133      13.57     0.12%
+ch1_rclk                  scan hop         95       9.70      0.09%
+core_clk                  SRAM input       473      47.92     0.43%
+core_clk                  register data    499      50.93     0.46%
+core_clk                  scan hop         3,430    350.07    3.14%
+hclk                      register data    76       7.76      0.07%
 hclk                      scan hop         18       1.84      0.02%
-ch0_rclk and core_clk     shift crossing   5        0.51      0.00%
-ch1_rclk and core_clk     shift crossing   5        0.51      0.00%
+ch1_rclk and core_clk     shift crossing   2        0.20      0.00%
 core_clk and hclk         shift crossing   1        0.10      0.00%
-All                                        6,855    698.89    6.03%
+All                                        5,073    517.40    4.64%
 ========================  ===============  =======  ========  =======
 

@@ -75,6 +75,10 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      folder, release run                   passed
 26   Commit 15e295d from an empty build    eco_wire,     +19.0     0         +4.8     0         77         -
      folder, core_clk fishbone             stopped
+26b  Run 26's folder, eco_wire without     sign-off,     +18.8     0         +3.8     0         0          -
+     the trunk rule (59a5d17)              no verdict
+27   Commit 59a5d17 from an empty build    sign-off,     +18.8     0         +3.8     0         0          -
+     folder, release 1.1                   release pass
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -143,9 +147,13 @@ The runs that decided something are described in these records:
   delays, the H-tree and fishbone variants at the tree stage, the tree by
   level on global routing, and run 26 from an empty build folder, which
   stopped in ``eco_wire`` on 77 router violations.
+- *Runs 26b and 27, release 1.1* (runs 26b and 27): the cause of run
+  26's stop in ``eco_wire`` and the change, run 26b in run 26's build
+  folder, and run 27, ``make signoff`` of commit 59a5d17 from an empty
+  build folder, with its verdict, the project steps, scan-hop hold and the
+  design review's tests.
 
-The picture ``routed.png`` shows run 25's final database (commit 5fe99c7; run
-24b's gives the same file byte for byte), fill
+The picture ``routed.png`` shows run 27's final database (commit 59a5d17), fill
 included, without the power grid, and ``routed_small.png`` is the same at
 a smaller size; ``make layout-image`` writes both from the final
 database.

@@ -10,74 +10,75 @@ buffers per channel and serves the LDPC decoder's read port with one
 one flat level, `kerikeri_llr`, in ASAP7 with `core_clk` at 1.0 GHz, 19
 SRAM macros and about 63,000 cells, on a 177.12 x 265.68 um outline.
 
-![Routed kerikeri_llr, run 25](runs/routed_small.png)
+![Routed kerikeri_llr, run 27](runs/routed_small.png)
 
-The final database of run 25, the release run (commit 5fe99c7, from an
-empty build folder), fill included: banks in the east, FIFOs at the west
-edge, the LLR table at the midline, and the three M7 corridors dark.
+The final database of run 27, the release run of release 1.1 (commit
+59a5d17, from an empty build folder), fill included: banks in the east,
+FIFOs at the west edge, the LLR table at the midline, and the three M7
+corridors dark.
 
 ## Targets and results
 
-The block is **not signed off**, and release 1.1 was not made. The
-`core_clk` tree of release 1.0 misses the specification's skew and
-insertion (`check_clocks`), and its row stays in the pending list. The
-tree was redesigned as a fishbone (commit 15e295d, specification section
-8), but run 26, its `make signoff` from an empty build folder, stopped in
-the `eco_wire` stage on 77 router violations (record of run 26). On that
-run's route stage the new tree read 74.0 ps of skew and 311.3 ps of
-insertion at SS, within the limits, but `check_clocks` and the sign-off
-command never ran on it. The table below is still release 1.0's.
+**Release 1.1 is signed off**: the sign-off command's `--release` run
+gave `SIGNOFF PASS kerikeri_llr: 28 passed`. Run 27, `make signoff` of commit 59a5d17 on a fresh clone with an empty build folder
+and an empty home folder (15,646 s on 8 threads), passed 27 of the
+sign-off command's checks and failed one, `record`: the figures of
+release 1.0 in `runs/signoff.csv`, which the new tree moved by more than
+2% (cell area -4%, power -2.3%, timed endpoints +2.4%). Every project
+check passed, `check_clocks` included: the redesigned `core_clk` tree (a
+fishbone, specification section 8) reads 74.3, 64.2 and 60.4 ps of skew
+and 309.8, 244.7 and 209.1 ps of insertion at SS, TT and FF, against 80
+and 350. The record was renewed from run 27's build with `--record` and
+committed with the pending list emptied (f165d71), and the command's
+`--release` run on run 27's build then gave `SIGNOFF PASS kerikeri_llr:
+28 passed`, with the release bars applied and no check left unrun
+(record of runs 26b and 27). Release 1.0 (run 25) missed the tree's limits with
+162.2 and 437.7 ps at SS.
 
-Run 25, `make signoff` of commit 5fe99c7 on a fresh clone with an empty
-build folder (13,953 s on 8 threads), gave `SIGNOFF PASS kerikeri_llr:
-28 passed`, and of the project's steps only `check_clocks` failed
-(record of run 25). The table gives each target against run 25;
-figures are sign-off's unless a project check is named. Runs 24 and 24b
-(record of runs 23 and 24) came before it: run 24 failed routing, DRC
-and LVS on router patches that the `eco_wire` stage dropped, and run
-24b, that stage fixed in run 24's build folder, gave the figures that
-run 25 repeats.
+The table gives each target against run 27; figures are sign-off's
+unless a project check is named.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 25, 5fe99c7 | met |
-| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 25, 5fe99c7 | met |
-| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 25, 5fe99c7 | met |
-| Crossings, structure | pass | pass | sign-off, run 25, 5fe99c7 | met |
-| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 25, 5fe99c7 | met |
-| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 25, 5fe99c7 | set |
-| Setup at SS, 5% OCV, `func` | 0 ps | +13.5 ps | sign-off, run 25, 5fe99c7 | met |
-| Hold at SS, TT, FF, `func` | 0 ps | +6.3, +6.6, +3.3 ps | sign-off, run 25, 5fe99c7 | met |
-| Hold, `shift` | 0 ps | +6.3, +6.6, +3.3 ps | sign-off, run 25, 5fe99c7 | met |
-| Slew and capacitance | Liberty's limits | 0 pins over at every corner in both modes, worst 319.9 ps at SS against 320; capacitance passes | sign-off, run 25, 5fe99c7 | met |
-| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 25, 5fe99c7 | met |
-| Port registers near mean clock arrival | 50 ps | `core_clk` 48.3 ps at SS, 0 of 319 over; channels and `hclk` pass | sign-off, run 25, 5fe99c7 | met |
-| Clock-pin slew at TT | 60 ps | 53.9 ps | sign-off, run 25, 5fe99c7 | met |
-| Shift port budgets against mean arrival | specification's | pass | sign-off, run 25, 5fe99c7 | met |
-| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 162.2 ps and 437.7 ps at SS, 99.9 ps of skew at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (60.5, 30.4, 26.9 ps at SS) | `check_clocks`, run 25, 5fe99c7 | missed |
-| Hold buffers | under 10% of cell area, by domain and cause | 6,855 buffers, 698.9 um2, 6.03%; `core_clk` 5.42% (scan hops 3.77%), channels 0.25% each, `hclk` 0.11% | `check_hold_buffers`, run 25, 5fe99c7 | met |
-| SLVT share, flavours | 28% of cells or fewer; flops and clock buffers LVT or RVT | SLVT 0.31% of cells; every flop, latch and clock cell LVT or RVT | `check_vt`, run 25, 5fe99c7 | met |
-| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 25, 5fe99c7 | met |
-| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 25, 5fe99c7 | met |
-| M7 corridors | no block wire inside | 0 shapes inside, 16,856 um of M7 outside | `check_routing`, run 25, 5fe99c7 | met |
-| Routing, LVS | clean | 0 router violations, opens and shorts; LVS passes (wires traced to the cells' pins, no device extraction in the kit) | sign-off, run 25, 5fe99c7 | met |
-| DRC | clean | pass: 258 rules on the 98 of 486 windows that the command draws | sign-off, run 25, 5fe99c7 | met |
-| Static IR drop | 2% per rail | VDD 1.04%, VSS 1.09%, both at the channel 1 FIFO | sign-off, run 25, 5fe99c7 | met |
-| Macro power | at or above the specification's | pass | sign-off `power`, run 25, 5fe99c7 | met |
-| Power | none | 79.7 mW on the workload | sign-off, run 25, 5fe99c7 | reported |
-| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 25, 5fe99c7 | met |
-| Sign-off command, empty build folder | SIGNOFF PASS | SIGNOFF PASS kerikeri_llr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults | `make signoff` from a fresh clone, run 25, 5fe99c7 | met |
-| Project checks | every step passes | 12 passed, 1 failed: `check_clocks` (`core_clk`, row above); `views`, `check_timing_model`, `check_floorplan`, `port-latency`, `check_hold_buffers`, `check_routing`, `check_vt`, `check_resets`, `check_scan`, `scan-shift`, `reset-sim-final` pass | `make signoff`, run 25, 5fe99c7 | missed |
+| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 27, 59a5d17 | met |
+| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 27, 59a5d17 | met |
+| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 27, 59a5d17 | met |
+| Crossings, structure | pass | pass | sign-off, run 27, 59a5d17 | met |
+| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 27, 59a5d17 | met |
+| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 27, 59a5d17 | set |
+| Setup at SS, 5% OCV, `func` | 0 ps | +18.8 ps | sign-off, run 27, 59a5d17 | met |
+| Hold at SS, TT, FF, `func` | 0 ps | +16.2, +12.8, +4.8 ps | sign-off, run 27, 59a5d17 | met |
+| Hold, `shift` | 0 ps | +20.5, +12.8, +3.8 ps | sign-off, run 27, 59a5d17 | met |
+| Slew and capacitance | Liberty's limits | 0 pins over at every corner in both modes, worst 316.9 ps at SS against 320; capacitance passes | sign-off, run 27, 59a5d17 | met |
+| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 27, 59a5d17 | met |
+| Port registers near mean clock arrival | 50 ps | `core_clk` 27.6 ps at SS, 0 of 319 over; channels and `hclk` pass | sign-off, run 27, 59a5d17 | met |
+| Clock-pin slew at TT | 60 ps | 56.9 ps | sign-off, run 27, 59a5d17 | met |
+| Shift port budgets against mean arrival | specification's | pass | sign-off, run 27, 59a5d17 | met |
+| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 74.3 ps and 309.8 ps at SS, 64.2 and 244.7 at TT, 60.4 and 209.1 at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (59.2, 31.2, 27.9 ps of skew at SS) | `check_clocks`, run 27, 59a5d17 | met |
+| Hold buffers | under 10% of cell area, by domain and cause | 5,073 buffers, 517.4 um2, 4.64%; `core_clk` 4.02% (scan hops 3.14%), channels 0.26% and 0.27%, `hclk` 0.09% | `check_hold_buffers`, run 27, 59a5d17 | met |
+| SLVT share, flavours | 28% of cells or fewer; flops and clock buffers LVT or RVT | SLVT 0.30% of cells; every flop, latch and clock cell LVT or RVT | `check_vt`, run 27, 59a5d17 | met |
+| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 27, 59a5d17 | met |
+| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 27, 59a5d17 | met |
+| M7 corridors | no block wire inside | 0 shapes inside, 16,531 um of M7 outside | `check_routing`, run 27, 59a5d17 | met |
+| Routing, LVS | clean | 0 router violations, opens and shorts; LVS passes (wires traced to the cells' pins, no device extraction in the kit) | sign-off, run 27, 59a5d17 | met |
+| DRC | clean | pass: 258 rules on the 98 of 486 windows that the command draws | sign-off, run 27, 59a5d17 | met |
+| Static IR drop | 2% per rail | VDD 1.03%, VSS 1.08%, both at the channel 1 FIFO | sign-off, run 27, 59a5d17 | met |
+| Macro power | at or above the specification's | pass | sign-off `power`, run 27, 59a5d17 | met |
+| Power | none | 77.8 mW on the workload | sign-off, run 27, 59a5d17 | reported |
+| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 27, 59a5d17 | met |
+| Sign-off command, empty build folder | SIGNOFF PASS | `SIGNOFF FAIL`: 27 passed, `record` failed on release 1.0's figures; renewed, then the release run below | `make signoff` from a fresh clone, run 27, 59a5d17 | record renewed |
+| Project checks | every step passes | 12 passed: `views`, `check_timing_model`, `check_floorplan`, `check_clocks`, `port-latency`, `check_hold_buffers`, `check_routing`, `check_vt`, `check_resets`, `check_scan`, `scan-shift`, `reset-sim-final`; the 13th step, the sign-off command, failed on `record` (row above) | `make signoff`, run 27, 59a5d17 | met |
+| Release bars | nothing open | `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) | `signoff run --release`, run 27 | met |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
 derate, so those figures are estimates, as are SRAM power and IR drop.
-`make port-latency` ran in run 25's `make signoff`; the integration
+`make port-latency` ran in run 27's `make signoff`; the integration
 notes give its figures.
 
 ## RTL freeze
 
 The RTL is frozen at its state of commit 3696e5d, unchanged since then and
-through run 25. The runs of this pass asked for no RTL change. A later
+through run 27. The runs of this pass asked for no RTL change. A later
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
@@ -86,45 +87,49 @@ in its commit.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 5fe99c7 | 25, `make signoff` from an empty build folder, 13,953 s on 8 threads | `SIGNOFF PASS kerikeri_llr: 28 passed`; 12 of 13 project steps pass, `check_clocks` fails on `core_clk`; not signed off |
-| 1.1 | 15e295d (not made) | 26, `make signoff` from an empty build folder, stopped after 15,483 s | stopped in `eco_wire` on 77 router violations; no sign-off verdict |
+| 1.1 | 59a5d17, record f165d71 | 27, `make signoff` from an empty build folder, 15,646 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.0's figures); 12 of 12 project checks pass; after the record's renewal, `--release`: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) |
 
-Release 1.0 stays buildable from commit 5fe99c7: `make signoff` once on a
-fresh clone with an empty build folder and an empty home folder. Every
-figure in the table of targets comes from that run (record of run 25).
-
-**The block is not signed off.** `signoff/pending` holds the `core_clk`
-row and the stop of run 26 in `eco_wire`, so the command's `--release`
-run was not made for either release.
+Run 26 (commit 15e295d), the first attempt at release 1.1, stopped in
+`eco_wire` on 77 router violations after 15,483 s; commit 59a5d17 mends
+that stage (record of runs 26b and 27). Each release stays buildable from
+its commit: `make signoff` once on a fresh clone with an empty build
+folder and an empty home folder. Every figure in the table of targets
+comes from run 27.
 
 ## Open items
 
-- The `core_clk` tree misses the specification's skew and insertion
-  (`check_clocks`, run 25: 162.2 and 437.7 ps at SS); it stays in
-  `signoff/pending`. Its redesign as a fishbone (spine, eight ribs, 82
-  taps, gate clones of 24) passes `check_clocks` at the tree stage on the
-  placement estimate (63.3 ps and 330.1 ps at SS) and read 74.0 and
-  311.3 ps at SS on run 26's routed and extracted database. Two
-  structures were tried, an H-tree and the fishbone, each in several
-  variants (record of run 26). A target may stay listed after three
-  different, well-founded attempts; two are recorded so far.
-- Run 26 stopped in `eco_wire`: after one slew buffer and the `scan_clk`
-  port buffer were placed, the incremental route stopped with DRT-1231
-  and three attempts ended with 77 Metal Spacing markers on M1 and M2 at
-  x = 153.4 um, where the east column's taps stand. The cause is not
-  found. The next run must fix this before release 1.1.
-- On run 26, the ECO stage's hold repair left -281.4 ps of setup at SS on
-  two FIFO flag paths of channel 1; `eco_vt` recovered it (+19.0 ps) with
-  53 SLVT swaps. Why hold repair lengthened those paths was not examined.
+- Hold is at its thinnest at FF in `shift`: +3.8 ps on the path from
+  `u_regs.irq` to the `irq` output, and +4.8 ps on the worst scan hop,
+  `g_channel[0].g_lane[2].u_lane.word_seg[5]` to `half_seg[6]/SI`, in
+  both modes (run 27; +3.3 ps on a scan hop in run 25). A top that times
+  the block flat may read it a few ps worse.
+- `eco_wire` takes the clock trunk rule off its nets for its incremental
+  route and puts it back before the save. Had the stage removed a trunk
+  net's wire, that net would have been routed at the default spacing; in
+  run 27 it removed none. Why the incremental route, and not the full
+  routes, marks the trunks' pin accesses beside the rails was not
+  found in the router.
+- The ECO stage's hold repair (`flow/eco.tcl`) puts six `HB4xp67` delay
+  cells, about 115 ps each at SS, on the crossing path from
+  `g_channel[1].u_ingress.u_fifo.flags[2]` (`ch1_rclk`) into
+  `rd_flags[0]`, a path bounded by `set_max_delay` and otherwise timed for
+  hold as between related clocks. The `core_clk` path from `rd_bin[0]`
+  into `rd_flags[0]` shares five of them and misses setup by 281.4 ps at
+  SS after the ECO stage's reroute, until `eco_vt` recovers it with SLVT
+  swaps (runs 26 and 27; sign-off passes). Why the repair gave a
+  crossing that much hold delay, and why it did not protect the shared
+  path's setup, was not examined; hold on the clock crossings is not cut
+  in the constraints.
 - Design review R20 to R29 on the new tree are open where their rows say
-  that no fix was made.
-- Hold is at its thinnest on scan hops: +3.3 ps at FF in both modes, from
-  `g_channel[1].u_crossbar.bank_wr_data[93]` to
-  `u_mapper.g_cell[58].sense_index[2]/SI`, and +6.3 ps at SS inside a
-  lane (run 25). A top that times the block flat may read it a few ps
-  worse.
+  that no fix was made; their tests ran in run 27.
+- The `core_clk` tree's skew margin is thin at SS: 74.3 ps against 80
+  (run 27). Its earliest register is `g_channel[1].u_parser.desc_rows[32]`
+  and its latest `g_channel[1].g_lane[0].u_lane.g_queue[0].entry[4]`;
+  which line of the budget in specification section 8.2 takes the margin
+  was not read on the final database.
 - `eco_wire` works in rounds, for at most three: after each route and
   extraction it looks again at the slew limit. Run 22c needed two rounds
-  on run 22's stages; runs 24, 24b and 25 needed one. A second round costs about 25
+  on run 22's stages; runs 24 to 27 needed one. A second round costs about 25
   minutes of detailed routing.
 - An incremental route of the whole ECO stage was tried and not kept: it
   was slower than the full reroute and left 682 router violations (record
@@ -187,10 +192,11 @@ share (`check_vt`), reset nets (`check_resets`), scan chains and lockups
 reset simulation of the final netlist (`reset-sim-final`), the floorplan
 check on the final database (`check_floorplan`), clock latency to the port
 registers (`port-latency`), and the hand-off views with their model check.
-Run 25 took 3 h 53 min from an empty build folder on 8 threads, of it
-about 65 minutes in the route stage, 54 in the ECO stage's reroute, 43 in
-`eco_wire` (two detailed routes after a DRT-1231 stop), 28 in the
-sign-off command and 21 in the project's steps after it. The detailed router takes about 32 GB: run no second route beside
+Run 27 took 4 h 21 min from an empty build folder on 8 threads, of it
+87 minutes in the route stage, 68 in the ECO stage's reroute, 32 in
+`eco_wire` (one detailed route), 29 in the sign-off command and 19 in the
+project's steps after it; it shared the machine with another run for about
+its first two and a half hours, and run 25 took 3 h 53 min alone. The detailed router takes about 32 GB: run no second route beside
 it on a machine of 47 GB. `make
 power-sources` writes the IR-drop feed points, one per rail every 50 um on
 the M9 straps, into `signoff/kerikeri_llr.power.toml`.
