@@ -158,8 +158,9 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha256
 # ------------------------------------------------------------------
 
 $(BUILD)/cts/inputs.sha256: $(STITCH_DB) FORCE
-	$(call stamp,$(STITCH_DB) $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/hold_shift.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/clocks.tcl,\
-	  $(TOOLS) $(foreach setting,$(PLACE_SETTINGS) $(CTS_SETTINGS) ROUTE_LAYER_ADJUSTMENTS,$(setting)=$($(setting))))
+	$(call stamp,$(STITCH_DB) $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/hold_shift.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/clocks.tcl \
+	  flow/lib/scan_trace.tcl flow/lib/scan_order.tcl,\
+	  $(TOOLS) $(foreach setting,$(PLACE_SETTINGS) $(CTS_SETTINGS) ROUTE_LAYER_ADJUSTMENTS SCAN_CHAIN_COUNT,$(setting)=$($(setting))))
 
 # Hold in shift is repaired in a session of its own after the
 # functional repair
@@ -400,19 +401,21 @@ $(STITCH_DB): $(BUILD)/stitch/inputs.sha256
 	$(call run,env PLACED_DB=$(PLACE_DB) $(OPENROAD) flow/scan_stitch.tcl,stitch)
 
 # The chains of the stitched database, or of a later one named by
-# SCAN_CHECK_DB and SCAN_NETLIST
-SCAN_CHECK_DB ?= $(STITCH_DB)
-SCAN_NETLIST  ?= $(BUILD)/stitch/$(TOP).v
+# SCAN_CHECK_DB and SCAN_NETLIST with the tree stage's chain list
+# (SCAN_CHAIN_LIST), since the tree stage orders the chains again
+SCAN_CHECK_DB   ?= $(STITCH_DB)
+SCAN_NETLIST    ?= $(BUILD)/stitch/$(TOP).v
+SCAN_CHAIN_LIST ?= $(BUILD)/stitch/scan_chains.txt
 
 check_scan: $(SCAN_CHECK_DB)
 	@log=$(dir $(SCAN_CHECK_DB))check_scan.log; \
-	env CHECK_DB=$(SCAN_CHECK_DB) SCAN_CHAIN_LIST=$(BUILD)/stitch/scan_chains.txt \
+	env CHECK_DB=$(SCAN_CHECK_DB) SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) \
 	  $(OPENROAD) flow/check_scan.tcl > $$log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|info|check_scan)' $$log; \
 	if [ $$status -ne 0 ]; then tail -5 $$log; fi; exit $$status
 
 scan-shift: $(SCAN_CHECK_DB)
-	tests/scan_shift/run_scan_shift.sh $(SCAN_NETLIST) $(BUILD)/stitch/scan_chains.txt \
+	tests/scan_shift/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) \
 	  $(dir $(SCAN_CHECK_DB))scan_shift
 
 # ------------------------------------------------------------------
@@ -423,7 +426,7 @@ scan-shift: $(SCAN_CHECK_DB)
 # every corner, and the project's own checks run on the final database
 # and netlist. Every step runs, and the last line counts them.
 FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD)/eco_wire/$(TOP).spef \
-                SCAN_CHECK_DB=$(FINAL_DB) SCAN_NETLIST=$(BUILD)/final/$(TOP).v
+                SCAN_CHECK_DB=$(FINAL_DB) SCAN_NETLIST=$(BUILD)/final/$(TOP).v SCAN_CHAIN_LIST=$(BUILD)/cts/scan_chains.txt
 SIGNOFF_STEPS := signoff-run views check_timing_model check_floorplan check_clocks port-latency check_hold_buffers check_routing check_vt \
                  check_resets check_scan scan-shift reset-sim-final
 

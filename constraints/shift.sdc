@@ -21,6 +21,26 @@ foreach flop [get_cells -filter "ref_name =~ SDFH*" *] {
 }
 set_case_analysis 1 [get_pins $scan_enables]
 
+# Hold on the D pin of a scan flop is not a check in shift. With SE at 1
+# the SDFH cell's next_state, (!D * !SE) + (!D * !SI) + (SE * !SI) on its
+# inverted output, is !SI whatever D is, so D may change at any time
+# around the edge. The cell's Liberty gives D two hold arcs conditioned
+# on !SE and a third with no condition, and the timer checks the third
+# in shift. Without this exception the shift hold repair delays D-pin
+# paths that function shares, such as the FIFO flag read multiplexers
+# between the channel and core trees (specification, Clocks, modes and
+# resets, Modes). The exception starts at registers, so the hold of
+# the functional input ports, which reach D pins alone in shift, stays
+# timed against the tester's minimum input delay, and setup on D stays
+# timed. The scan shift simulation of the final netlist shifts every
+# chain while the D pins carry values other than SI, and counts those
+# flop edges (specification, Scan).
+set scan_data_pins {}
+foreach flop [get_cells -filter "ref_name =~ SDFH*" *] {
+  lappend scan_data_pins [get_full_name $flop]/D
+}
+set_false_path -hold -from [all_registers] -to [get_pins $scan_data_pins]
+
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------

@@ -664,6 +664,41 @@ equals the ``core_clk`` tree's. Hold repair in ``shift`` then mends the
 remaining spread only, and puts no delay on the core side of the
 crossings, where ``core_clk`` paths share the logic.
 
+In ``shift`` every scan flop takes its scan input, since the ``SDFH``
+cell's next state with SE at 1 does not depend on D. The hold checks that
+are real in ``shift`` are therefore these:
+
+- the scan hops, into the SI pin of each scan flop from the flop or
+  lockup latch ahead of it on the chain;
+- the lockup latches' D pins;
+- the ports: ``scan_in`` to the first flop of each chain, ``scan_out`` and
+  the functional outputs against the tester's strobe, and the functional
+  inputs, which reach only D pins in ``shift``, against the tester's
+  minimum input delay;
+- the SRAM pins that shift toggles (address, data and enables of the banks,
+  the table and the FIFO RAMs, whose clocks run in ``shift``).
+
+Hold from a register to the D pin of a scan flop is not a check in
+``shift``. The cell's Liberty gives D a hold arc with no condition besides
+the two conditioned on SE at 0, and the timer checks that arc in ``shift``.
+Release 1.1's shift hold repair put delay cells on such paths, six of them
+on the flag read multiplexer of the channel 1 FIFO that a ``core_clk``
+path shares, so the shift constraints cut hold from registers to the D
+pins of scan flops. The input ports keep their hold into D pins. The scan
+shift simulation of the final netlist checks, at every edge of every
+flop, that the flop took SI while D carried other values.
+
+Capture, with ``test_mode`` at 1, ``scan_en`` at 0 and ``scan_clk`` on
+every tree, is not one of the block's modes, and no timing is signed off
+for it. Below each ``clock_mux`` the trees are those of ``func``, so the
+paths inside one tree see the skew and hold repair of ``func``, but the
+shift balance chains move each tree's arrival, and the paths between
+trees (every ``sync_cell`` first stage and the FIFO flag and data reads)
+are not timed in capture at all. The test program must capture one tree
+at a time, or mask the flops that capture from another tree, and run
+capture cycles at a ``scan_clk`` period at which the ``func`` setup of
+the paths it observes holds with the shift balance.
+
 4.3 Resets
 ----------
 

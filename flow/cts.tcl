@@ -788,6 +788,25 @@ for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
 puts "cts: core_clk balance, $balance_count delay buffers"
 log_elapsed balance
 
+# ------------------------------------------------------------------
+# Scan order by leaf cluster
+# ------------------------------------------------------------------
+
+# With the tree in place, each chain is ordered again inside its domain
+# runs so that a shift hop mostly stays under one gate clone or leaf
+# buffer (specification, Scan). The chain list of this stage replaces
+# the stitch's for the checks on later databases.
+source [file join [file dirname [info script]] lib scan_trace.tcl]
+source [file join [file dirname [info script]] lib scan_order.tcl]
+set chain_rows [scan_order_chains $block $::env(SCAN_CHAIN_COUNT)]
+set file [open $report_dir/scan_chains.txt w]
+puts $file [format "# %-6s %-8s %-7s %-9s %s" chain position kind domain instance]
+foreach row $chain_rows {
+  puts $file [format "%-8s %-8s %-7s %-9s %s" {*}$row]
+}
+close $file
+log_elapsed scan_order
+
 estimate_parasitics -placement
 report_to $report_dir/clock_trees_before_repair.rpt {
   report_clock_trees $corners

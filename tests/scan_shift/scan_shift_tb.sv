@@ -22,44 +22,50 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in  = '0;
   logic [CHAINS-1:0] scan_out;
 
+  // The functional inputs, resets among them, change at random with the
+  // scan inputs: in shift they reach only D pins, and test_mode holds
+  // every reset released. The functional clocks stay low.
+  localparam int FUNCTIONAL = 147;
+  logic [FUNCTIONAL-1:0] functional = '0;
+
   kerikeri_llr dut (
     .ch0_rclk        (1'b0),
-    .ch0_rst_n       (1'b1),
-    .ch0_valid       (1'b0),
-    .ch0_sop         (1'b0),
-    .ch0_eop         (1'b0),
-    .ch0_data        (32'b0),
+    .ch0_rst_n       (functional[0]),
+    .ch0_valid       (functional[1]),
+    .ch0_sop         (functional[2]),
+    .ch0_eop         (functional[3]),
+    .ch0_data        (functional[35:4]),
     .ch0_almost_full (),
     .ch1_rclk        (1'b0),
-    .ch1_rst_n       (1'b1),
-    .ch1_valid       (1'b0),
-    .ch1_sop         (1'b0),
-    .ch1_eop         (1'b0),
-    .ch1_data        (32'b0),
+    .ch1_rst_n       (functional[36]),
+    .ch1_valid       (functional[37]),
+    .ch1_sop         (functional[38]),
+    .ch1_eop         (functional[39]),
+    .ch1_data        (functional[71:40]),
     .ch1_almost_full (),
     .core_clk        (1'b0),
-    .core_rst_n      (1'b1),
-    .llr_req_valid   (1'b0),
-    .llr_req_chan    (1'b0),
-    .llr_req_buf     (1'b0),
-    .llr_req_block   (9'b0),
-    .llr_req_last    (1'b0),
+    .core_rst_n      (functional[72]),
+    .llr_req_valid   (functional[73]),
+    .llr_req_chan    (functional[74]),
+    .llr_req_buf     (functional[75]),
+    .llr_req_block   (functional[84:76]),
+    .llr_req_last    (functional[85]),
     .llr_rsp_valid   (),
     .llr_rsp_data    (),
     .cw_valid        (),
-    .cw_ready        (1'b0),
+    .cw_ready        (functional[86]),
     .cw_desc         (),
     .hclk            (1'b0),
-    .hresetn         (1'b1),
-    .hsel            (1'b0),
-    .haddr           (12'b0),
-    .htrans          (2'b0),
-    .hwrite          (1'b0),
-    .hsize           (3'b0),
-    .hburst          (3'b0),
-    .hprot           (4'b0),
-    .hwdata          (32'b0),
-    .hready          (1'b1),
+    .hresetn         (functional[87]),
+    .hsel            (functional[88]),
+    .haddr           (functional[100:89]),
+    .htrans          (functional[102:101]),
+    .hwrite          (functional[103]),
+    .hsize           (functional[106:104]),
+    .hburst          (functional[109:107]),
+    .hprot           (functional[113:110]),
+    .hwdata          (functional[145:114]),
+    .hready          (functional[146]),
     .hreadyout       (),
     .hresp           (),
     .hrdata          (),
@@ -80,6 +86,7 @@ module scan_shift_tb;
   int length     [CHAINS];
   int inversions [CHAINS];
   int longest;
+  int flops;
   int cycles;
 
   // Runs of 0 and 1, each 1 to 8 bits long as a 16-bit LFSR picks, seeded
@@ -110,8 +117,10 @@ module scan_shift_tb;
     $fclose(file);
 
     longest = 0;
+    flops   = 0;
     foreach (length[i]) begin
       longest = length[i] > longest ? length[i] : longest;
+      flops  += length[i];
     end
     cycles = 2 * longest;
   endtask
@@ -162,6 +171,9 @@ module scan_shift_tb;
       for (int i = 0; i < CHAINS; i++) begin
         scan_in[i] = pattern[i][cycle];
       end
+      for (int i = 0; i < FUNCTIONAL; i++) begin
+        functional[i] = 1'($urandom);
+      end
       #(STROBE - DRIVE);
       for (int i = 0; i < CHAINS; i++) begin
         if (cycle >= length[i]) begin
@@ -185,6 +197,14 @@ module scan_shift_tb;
       if (mismatches[i] != 0 || checked[i] < longest) begin
         failed++;
       end
+    end
+    // Every flop took SI at every edge, and D differed from SI at a
+    // tenth of the edges or more, so shift does not rest on D's timing
+    $display("flop edges with D other than SI: %0d; flop edges after which QN was not the inverse of SI: %0d",
+             scan_flop_counts::d_differs, scan_flop_counts::not_si);
+    if (scan_flop_counts::not_si != 0 || scan_flop_counts::d_differs * 10 < longint'(cycles) * flops) begin
+      $display("flop check failed: %0d flops seen", flops);
+      failed++;
     end
     if (failed == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d cycles at %.0f MHz", CHAINS, cycles, 1000.0 / PERIOD);
