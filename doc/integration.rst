@@ -101,9 +101,19 @@ and the three chains.
 The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, k from 0 to 15,
 with 806 or 807 flops each (12,902 in all), and a lockup latch at each of
 the 3 hops between trees. The first two stages of the 8 reset
-synchronizers are off the chains. The chain order is written by the
-stitch into ``scan_chains.txt`` beside the stitched database, and ``make
-scan-shift`` flushes a pattern through every chain of the final netlist.
+synchronizers are off the chains. The stitch orders the flops by place,
+and once the tree is built the tree stage orders each chain again by leaf
+cluster, keeping each chain's flops, ends and lockup latches
+(specification, Scan). The final order is the tree stage's
+``scan_chains.txt``, beside the tree-stage database, and ``make
+scan-shift`` flushes a pattern through every chain of the final netlist
+while the functional inputs change at random.
+
+Capture (``test_mode`` 1, ``scan_en`` 0, ``scan_clk`` on the trees) is not
+one of the block's modes, and no timing is signed off for it. The test
+program captures one tree at a time, or masks the flops that capture from
+another tree, at a ``scan_clk`` period that the functional paths meet
+(specification, Modes).
 
 3 Routing resources
 ===================

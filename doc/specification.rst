@@ -1112,8 +1112,13 @@ ordered by clock domain and placement. The stitch runs on the placed block:
 the 12,902 scan flops are taken domain by domain (``ch0_rclk``,
 ``core_clk``, ``hclk``, ``ch1_rclk``) in a serpentine over bands of 12 rows
 and cut into 16 chains of 806 or 807 flops. Once the tree is built, the
-order within a domain is to follow its leaf clusters, so that each shift
-hop sees only its own leaf's skew. Each hop from one tree to another
+tree stage orders each chain again inside each of its domain runs: the
+flops of one gate clone or leaf buffer follow each other, and the next
+cluster is the one whose flop lies nearest the last one placed. Each chain
+keeps its flops, its ends and its lockup latches, and a synchronizer's
+two stages stay together. A hop under one leaf sees only that leaf's skew,
+and the hops between leaves, about one in ten, carry the hold buffers
+that shift still needs. Each hop from one tree to another
 gets a lockup latch (``DLLx1``), which is open while its clock is low and
 takes the launching flop's own clock net, so the capturing tree sees the
 bit half a cycle later. The stitch needs 3 such latches. The only non-scan flops are the first two
