@@ -1,16 +1,16 @@
 name,figure,value
 kerikeri_llr,bench_channel_words_per_us,799.9
 kerikeri_llr,bench_long_segment_words_per_us,800
-kerikeri_llr,cell_area_um2,11159.9
+kerikeri_llr,cell_area_um2,10863.1
 kerikeri_llr,core_area_um2,45163
 kerikeri_llr,die_area_um2,47057.2
-kerikeri_llr,excepted_endpoints,262
-kerikeri_llr,exceptions,20
-kerikeri_llr,hold_slack_ns,0.00376
+kerikeri_llr,excepted_endpoints,13060
+kerikeri_llr,exceptions,21
+kerikeri_llr,hold_slack_ns,0.003579
 kerikeri_llr,max_delays_ns,1
 kerikeri_llr,period_ns,1
-kerikeri_llr,power_mw,77.7911
-kerikeri_llr,setup_slack_ns,0.018844
+kerikeri_llr,power_mw,77.7646
+kerikeri_llr,setup_slack_ns,0.016785
 kerikeri_llr,synth_cells,63620
 kerikeri_llr,timed_endpoints,57175
-kerikeri_llr,wire_length_um,498136
+kerikeri_llr,wire_length_um,495336
