@@ -79,6 +79,14 @@ Run  Netlist and change                    Stage         WNS (ps)  TNS (ns)  Hol
      the trunk rule (59a5d17)              no verdict
 27   Commit 59a5d17 from an empty build    sign-off,     +18.8     0         +3.8     0         0          -
      folder, release 1.1                   release pass
+A    Release 1.1's scripts on run 27's     cts           -         -         -        -         -          -
+     stitched database, 4 threads
+     (f165d71)
+B    Shift hold on D pins cut, chains      global route  +1.4      0         +9.6     0         -          -
+     ordered by leaf cluster, 4 threads
+     (b4666bd)
+28   Commit 882c6e5 from an empty build    sign-off,     +16.8     0         +3.6     0         0          -
+     folder, release 1.2                   release pass
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -152,8 +160,16 @@ The runs that decided something are described in these records:
   folder, and run 27, ``make signoff`` of commit 59a5d17 from an empty
   build folder, with its verdict, the project steps, scan-hop hold and the
   design review's tests.
+- *Run 28, release 1.2: shift hold on D pins cut, chains ordered by leaf
+  cluster* (trials A and B, run 28): release 1.1's shift-only hold cells
+  by tree, pin and shared path, the exception on the D pins of scan
+  flops and its proof in the scan shift simulation, the scan hops' hold
+  by part before and after ordering the chains by leaf cluster, run 28
+  from an empty build folder with its stages, verdicts and project
+  steps, the record's renewal and the release run, and the ``core_clk``
+  skew budget read by level on the final database.
 
-The picture ``routed.png`` shows run 27's final database (commit 59a5d17), fill
+The picture ``routed.png`` shows run 28's final database (commit 882c6e5), fill
 included, without the power grid, and ``routed_small.png`` is the same at
 a smaller size; ``make layout-image`` writes both from the final
 database.
