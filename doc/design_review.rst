@@ -165,7 +165,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
        (arrival by level, in the run record), and section 8.2 is kept as the
        design budget. No stage was redesigned.
      - Arrival by level on global routing of run 26's tree database, and
-       ``check_clocks`` at SS, TT and FF on run 27's final database
+       ``check_clocks`` at SS, TT and FF on run 28's final database
    * - R21
      - The stage figures come from placement estimates, which misjudged
        routed clock wires by 20 to 45 ps a branch, so four branches can use
@@ -173,7 +173,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - Serious
      - The balance step reads global routing, and the tree is judged on the
        extracted final database. The reserve was not enlarged.
-     - ``check_clocks`` at SS, TT and FF on run 27's final database,
+     - ``check_clocks`` at SS, TT and FF on run 28's final database,
        against the tree stage's figures
    * - R22
      - A gate's group of fewer than 8 registers with no room in a nearby
@@ -184,7 +184,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
        ``ICGx5`` at 16 and 32 registers. The early arrival of small clusters
        is left to the balance step. No dummy load or smaller cell was
        added.
-     - ``check_clocks`` skew at SS, TT and FF on run 27's final database
+     - ``check_clocks`` skew at SS, TT and FF on run 28's final database
    * - R23
      - The balance step does not act on the spine's 30 ps spread, and its
        rule leaves a subtree alone when its latest register is within 15 ps
@@ -193,7 +193,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - Serious
      - Section 8.1 gives the rule as built and 8.2 no longer claims a
        60 ps bound. The spine was not split into matched arms.
-     - ``check_clocks`` at SS, TT and FF on run 27's final database, and
+     - ``check_clocks`` at SS, TT and FF on run 28's final database, and
        the count of balance buffers in the tree stage's log
    * - R24
      - A bank clock leads only the registers on its own tap. Registers on
@@ -204,7 +204,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
        and the SRAM figures are given as estimates on the typical view with
        its derate.
      - Hold at FF in both modes in sign-off, and ``check_hold_buffers`` by
-       domain and cause, run 27
+       domain and cause, run 28
    * - R25
      - In shift mode the shorter trees are brought only to the ``core_clk``
        tree's mean arrival, so a hop between trees sees up to half of each
@@ -213,7 +213,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - Lockup latches sit at every hop between trees (section 9), and the
        delay chains are set from the tree stage's mean arrivals in shift.
      - ``check_scan``, ``scan-shift`` and hold in ``shift`` at SS, TT and
-       FF in sign-off, run 27
+       FF in sign-off, run 28
    * - R26
      - West inputs can change 60 ps after the channel clock's edge at the
        pins, and the channel tree's port and multiplexer take 60 ps at SS,
@@ -222,7 +222,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - The hold budget of section 5 gives the West inputs their own line,
        and hold repair places the delay at the capture flops.
      - Hold at SS, TT and FF in sign-off, ``port-latency`` and
-       ``check_hold_buffers`` by domain, run 27
+       ``check_hold_buffers`` by domain, run 28
    * - R27
      - An East output must leave its register within 470 ps of the
        ``core_clk`` edge, and the tree may take 350 ps of it, which leaves
@@ -232,7 +232,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - The port registers are held within 50 ps of the tree's mean arrival,
        and the timing model gives their latency to the top. No separate
        insertion limit was set.
-     - ``port-latency`` and setup at SS in sign-off, run 27
+     - ``port-latency`` and setup at SS in sign-off, run 28
    * - R28
      - The ribs are matched in length but not in load, since most taps lie
        on each rib's west arm, and the level table gave four or more
@@ -242,7 +242,7 @@ their plusargs (``test=NAME``), and flow reports by their make target.
        section 8.1 says that the loads are not matched. Separate buffers for
        the west and east arms were not built.
      - Per-tap counts in the tree stage's ``clock_plan.rpt``, and
-       ``check_clocks`` on run 27's final database
+       ``check_clocks`` on run 28's final database
    * - R29
      - At clusters of 24, the 128 gates become 572 copies, each clocked one
        gate delay ahead of its registers, which takes that time from the
@@ -250,4 +250,4 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - Minor
      - The enables are timed by the clock-gating checks in both modes and
        repaired with the other setup paths.
-     - Setup at SS in both modes in sign-off, run 27
+     - Setup at SS in both modes in sign-off, run 28

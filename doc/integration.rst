@@ -45,8 +45,8 @@ The following table gives the clock latency to the port registers of each
 port group, the registers that capture from its inputs or launch to its
 outputs, as the late arrival of the rising edge from the clock pin, with
 the SDC's 5% late derate on the clock path and extracted parasitics. It
-comes from ``make port-latency`` on the final database of run 27 (commit
-59a5d17), release 1.1, with the ``core_clk`` tree of specification
+comes from ``make port-latency`` on the final database of run 28 (commit
+882c6e5), release 1.2, with the ``core_clk`` tree of specification
 section 8. The controller balances its clocks to
 the mean, and the spread within each group is part of the block's port
 budget. The timing models state the same insertion as clock tree paths.
@@ -54,10 +54,10 @@ budget. The timing models state the same insertion as clock tree paths.
 =========  ===============  =========  ======================  ======================  ======================
 Clock      Ports            Registers  SS min / mean / max ps  TT min / mean / max ps  FF min / mean / max ps
 =========  ===============  =========  ======================  ======================  ======================
-ch0_rclk   ``ch0_*``        38         212.7 / 224.2 / 229.1   152.5 / 159.8 / 164.3   119.0 / 124.3 / 128.4
-ch1_rclk   ``ch1_*``        38         221.0 / 224.3 / 228.8   157.0 / 160.1 / 164.6   121.9 / 124.9 / 129.2
-core_clk   ``llr_*, cw_*``  304        241.3 / 277.3 / 300.8   185.9 / 211.6 / 229.2   153.0 / 175.3 / 189.3
-hclk       ``h*, irq``      89         135.2 / 209.2 / 226.1    94.7 / 147.1 / 159.4    73.1 / 113.9 / 123.9
+ch0_rclk   ``ch0_*``        38         213.6 / 224.1 / 229.0   153.3 / 159.7 / 164.2   119.7 / 124.2 / 128.3
+ch1_rclk   ``ch1_*``        38         221.4 / 224.7 / 229.2   157.3 / 160.4 / 165.0   122.3 / 125.2 / 129.5
+core_clk   ``llr_*, cw_*``  304        242.4 / 277.5 / 300.4   185.0 / 211.5 / 228.2   150.8 / 175.1 / 188.2
+hclk       ``h*, irq``      89         135.6 / 209.7 / 226.4    95.2 / 147.7 / 159.7    73.4 / 114.3 / 124.0
 =========  ===============  =========  ======================  ======================  ======================
 
 The channel inputs are budgeted with a 60 ps minimum delay from the PHY's
@@ -71,10 +71,10 @@ own minimum input delays.
 =========  ===============  ========  ========  ========
 Clock      Inputs           SS (ps)   TT (ps)   FF (ps)
 =========  ===============  ========  ========  ========
-ch0_rclk   ``ch0_*``        16.2      17.7      19.3
-ch1_rclk   ``ch1_*``        21.3      20.5      20.8
-core_clk   ``llr_*, cw_*``  54.4      28.4      14.4
-hclk       ``h*``           65.7      38.8      25.7
+ch0_rclk   ``ch0_*``        18.0      18.7      19.9
+ch1_rclk   ``ch1_*``        20.7      20.0      20.4
+core_clk   ``llr_*, cw_*``  58.2      29.3      6.6
+hclk       ``h*``           64.5      38.0      24.9
 =========  ===============  ========  ========  ========
 
 2.2 Test controls and scan
@@ -149,23 +149,26 @@ controller must feed the block at that spacing or closer. The 2% is the
 block's own share, so the controller's drop to the feed points adds to it
 and must be budgeted at the top.
 
-The power and drop of run 27 (commit 59a5d17), from the sign-off run at TT
-on the functional workload, are given in the following table, with run 25's
-(release 1.0) beside them. The figures
-rest on the SRAMs' typical-only Liberty views and are estimates. The clock
-figure is the power of the cells on the clock networks (1,389 in run 27,
-2,315 in run 25), and both drops are at the channel 1 FIFO.
+The power and drop of run 28 (commit 882c6e5, release 1.2), from the
+sign-off run at TT on the functional workload, are given in the following
+table, with run 27's (release 1.1) and run 25's (release 1.0) beside
+them. The figures rest on the SRAMs' typical-only Liberty views and are
+estimates. The clock figure is the power of the cells on the clock
+networks (1,389 in runs 27 and 28, 2,315 in run 25), and every drop is at
+the channel 1 FIFO. Release 1.2 removed 2,919 hold buffers (298 um2),
+most of them on scan hops; power fell by 0.03 mW and leakage by less
+than 0.001 mW.
 
-=====================================  ===================  ===================
-Figure                                 Run 27               Run 25
-=====================================  ===================  ===================
-Power in ``func``                      77.8 mW              79.7 mW
-Of which macros                        58.2 mW              58.2 mW
-Of which clock                         4.9 mW               6.8 mW
-Leakage                                2.5 mW               2.6 mW
-Static drop, VDD                       1.03% (7.2 mV)       1.04% (7.3 mV)
-Static drop, VSS                       1.08% (7.6 mV)       1.09% (7.6 mV)
-=====================================  ===================  ===================
+=====================================  ===================  ===================  ===================
+Figure                                 Run 28               Run 27               Run 25
+=====================================  ===================  ===================  ===================
+Power in ``func``                      77.76 mW             77.79 mW             79.66 mW
+Of which macros                        58.18 mW             58.2 mW              58.2 mW
+Of which clock                         4.90 mW              4.9 mW               6.8 mW
+Leakage                                2.544 mW             2.545 mW             2.6 mW
+Static drop, VDD                       1.03% (7.2 mV)       1.03% (7.2 mV)       1.04% (7.3 mV)
+Static drop, VSS                       1.08% (7.6 mV)       1.08% (7.6 mV)       1.09% (7.6 mV)
+=====================================  ===================  ===================  ===================
 
 Power in ``shift`` was not measured.
 
@@ -219,13 +222,15 @@ the clock-to-output of each output and the clock insertion to the block's
 registers, as clock tree paths. The writer keeps only the latest change of
 each output, so hold on paths from the block's outputs reads better at the
 controller than in the block. The run record *Timing models against the
-flat block* describes that gap; on the views of run 27 (release 1.1),
-``check_timing_model`` gives it as up to 22.7 ps at SS, 16.1 ps at TT and
-12.2 ps at FF in ``func`` and 31.9 ps at SS in ``shift``, and the
+flat block* describes that gap; on the views of run 28 (release 1.2,
+commit 882c6e5), ``check_timing_model`` gives it as up to 22.5 ps at SS,
+16.1 ps at TT and 12.3 ps at FF in ``func`` and 32.3 ps at SS in
+``shift`` (run 27: 22.7, 16.1, 12.2 and 31.9 ps), and the
 controller should keep it as hold margin on those paths. An output's model
 also leaves out the resistance of its pin wire into the controller's load,
-so its clock-to-output can read early by up to that wire's delay (15.1 ps
-at most in run 27, on the east port).
+so its clock-to-output can read early by up to that wire's delay (14.5 ps
+at most in run 28, on the east port at FF, against a pin wire of 31.1 ps;
+15.1 ps in run 27).
 
 The constraints at the ports give the clocks, case analysis, loads and the
 port delays of the interface specification, with no derate and no driver.
@@ -237,30 +242,39 @@ registers, which is later by the clock insertion of the model.
 ==============
 
 Hold buffers by clock domain and cause, from ``check_hold_buffers`` on the
-final database of run 27 (commit 59a5d17), are given in the following
-table. A buffer belongs to the domain of the endpoints that it reaches,
-and a buffer whose endpoints lie in two domains is a shift crossing of
-both. Scan hops are the paths between neighbours on a chain; shift
-crossings are repaired in the ``shift`` mode alone. Shares are of the
-standard-cell area, 11,159.9 um2 without taps, fill and SRAMs. The limit
-is 10%. Release 1.0 (run 25) had 6,855 buffers, 698.89 um2 and 6.03%.
+final database of run 28 (commit 882c6e5, release 1.2), are given in the
+following table, with run 27's (release 1.1, commit 59a5d17) beside them.
+A buffer belongs to the domain of the endpoints that it reaches, and a
+buffer whose endpoints lie in two domains is a shift crossing of both.
+Scan hops are the paths between neighbours on a chain. Shares are of the
+standard-cell area, 10,863.1 um2 in run 28 and 11,159.9 um2 in run 27,
+without taps, fill and SRAMs. The limit is 10%. Release 1.0 (run 25) had
+6,855 buffers, 698.89 um2 and 6.03%.
 
-========================  ===============  =======  ========  =======
-Domain                    Cause            Buffers  um2       Share
-========================  ===============  =======  ========  =======
-ch0_rclk                  SRAM input       62       6.33      0.06%
-ch0_rclk                  register data    122      12.45     0.11%
-ch0_rclk                  scan hop         97       9.90      0.09%
-ch1_rclk                  SRAM input       65       6.63      0.06%
-ch1_rclk                  register data    133      13.57     0.12%
-ch1_rclk                  scan hop         95       9.70      0.09%
-core_clk                  SRAM input       473      47.92     0.43%
-core_clk                  register data    499      50.93     0.46%
-core_clk                  scan hop         3,430    350.07    3.14%
-hclk                      register data    76       7.76      0.07%
-hclk                      scan hop         18       1.84      0.02%
-ch1_rclk and core_clk     shift crossing   2        0.20      0.00%
-core_clk and hclk         shift crossing   1        0.10      0.00%
-All                                        5,073    517.40    4.64%
-========================  ===============  =======  ========  =======
+=====================  ==============  ======  ======  =====  ======  ======
+Domain                 Cause           Run 28  um2     Share  Run 27  um2
+=====================  ==============  ======  ======  =====  ======  ======
+ch0_rclk               SRAM input      65      6.63    0.06%  62      6.33
+ch0_rclk               register data   114     11.63   0.11%  122     12.45
+ch0_rclk               scan hop        90      9.19    0.08%  97      9.90
+ch1_rclk               SRAM input      66      6.74    0.06%  65      6.63
+ch1_rclk               register data   117     11.94   0.11%  133     13.57
+ch1_rclk               scan hop        81      8.27    0.08%  95      9.70
+core_clk               SRAM input      558     56.66   0.52%  473     47.92
+core_clk               register data   434     44.29   0.41%  499     50.93
+core_clk               scan hop        580     59.19   0.54%  3,430   350.07
+hclk                   register data   45      4.59    0.04%  76      7.76
+hclk                   scan hop        4       0.41    0.00%  18      1.84
+ch1_rclk and core_clk  shift crossing  0       0       0%     2       0.20
+core_clk and hclk      shift crossing  0       0       0%     1       0.10
+All                                    2,154   219.55  2.02%  5,073   517.40
+=====================  ==============  ======  ======  =====  ======  ======
+
+Release 1.2 cut hold in ``shift`` from registers to the D pins of scan
+flops, which take SI whatever D does (specification, Modes), and orders
+the chains by leaf cluster after the tree (specification, Scan). The
+shift crossings' buffers went with the first change, and most of the
+scan hops' with the second: hops between two leaves, where the skew and
+derate below the common point outweigh the clock-to-output margin, fell
+from 5,807 to 1,322.
 

@@ -10,75 +10,92 @@ buffers per channel and serves the LDPC decoder's read port with one
 one flat level, `kerikeri_llr`, in ASAP7 with `core_clk` at 1.0 GHz, 19
 SRAM macros and about 63,000 cells, on a 177.12 x 265.68 um outline.
 
-![Routed kerikeri_llr, run 27](runs/routed_small.png)
+![Routed kerikeri_llr, run 28](runs/routed_small.png)
 
-The final database of run 27, the release run of release 1.1 (commit
-59a5d17, from an empty build folder), fill included: banks in the east,
+The final database of run 28, the release run of release 1.2 (commit
+882c6e5, from an empty build folder), fill included: banks in the east,
 FIFOs at the west edge, the LLR table at the midline, and the three M7
 corridors dark.
 
 ## Targets and results
 
-**Release 1.1 is signed off**: the sign-off command's `--release` run
-gave `SIGNOFF PASS kerikeri_llr: 28 passed`. Run 27, `make signoff` of commit 59a5d17 on a fresh clone with an empty build folder
-and an empty home folder (15,646 s on 8 threads), passed 27 of the
-sign-off command's checks and failed one, `record`: the figures of
-release 1.0 in `runs/signoff.csv`, which the new tree moved by more than
-2% (cell area -4%, power -2.3%, timed endpoints +2.4%). Every project
-check passed, `check_clocks` included: the redesigned `core_clk` tree (a
-fishbone, specification section 8) reads 74.3, 64.2 and 60.4 ps of skew
-and 309.8, 244.7 and 209.1 ps of insertion at SS, TT and FF, against 80
-and 350. The record was renewed from run 27's build with `--record` and
-committed with the pending list emptied (f165d71), and the command's
-`--release` run on run 27's build then gave `SIGNOFF PASS kerikeri_llr:
-28 passed`, with the release bars applied and no check left unrun
-(record of runs 26b and 27). Release 1.0 (run 25) missed the tree's limits with
-162.2 and 437.7 ps at SS.
+**Release 1.2** recovers hold-buffer area that release 1.1 spent on
+checks that no real operation asks for. The shift constraints now cut
+hold from registers to the D pins of scan flops, whose next state in
+shift does not depend on D (specification, Modes), and the tree stage
+orders each scan chain by leaf cluster once the tree is built
+(specification, Scan). Against release 1.1 (run 27): hold buffers
+2,154 (219.55 um2, 2.02%) against 5,073 (517.40 um2, 4.64%), of them on
+`core_clk` scan hops 580 against 3,430; the shift hold steps add 4
+cells, none on a D pin, against 204; the `core_clk` path from
+`rd_bin[0]` into `rd_flags[0]` meets setup by 282.6 ps at SS before
+`eco_vt`, which made 17 swaps (all for slew) against 53. Cell area
+10,863.1 um2 against 11,159.9 (-2.7%); power 77.76 mW against 77.79,
+leakage 2.544 mW against 2.545, SLVT 0.23% of cells against 0.30%.
 
-The table gives each target against run 27; figures are sign-off's
+Release 1.1's README said that the hold of the crossing from
+`g_channel[1].u_ingress.u_fifo.flags[2]` into `rd_flags[0]` was not cut
+in the constraints. That was wrong: the `func` constraints cut hold
+between the asynchronous clocks. The six delay cells there served the
+hold that `shift` timed on the D pin, where `scan_clk` clocks both
+trees (record of run 28, section 2).
+
+Run 28, `make signoff` of commit 882c6e5 on a fresh clone with an empty
+build folder and an empty home folder (16,114 s on 8 threads), passed 27 of
+the sign-off command's checks and failed one, `record`, on release
+1.1's figures, which release 1.2 moved by more than 2% (cell area -2.7%,
+excepted endpoints 13,060 against 262, exceptions 21 against 20). Every
+project check passed. The record was renewed from run 28's build with
+`--record` and committed (2ebdbfc), and the command's `--release` run on run
+28's build then gave `SIGNOFF PASS kerikeri_llr: 28 passed`, with the
+release bars applied and no check left unrun. This is release 1.1's
+procedure, with one full run; the releases table says so. **Release 1.2
+is signed off.**
+
+The table gives each target against run 28; figures are sign-off's
 unless a project check is named.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 27, 59a5d17 | met |
-| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 27, 59a5d17 | met |
-| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 27, 59a5d17 | met |
-| Crossings, structure | pass | pass | sign-off, run 27, 59a5d17 | met |
-| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 27, 59a5d17 | met |
-| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 27, 59a5d17 | set |
-| Setup at SS, 5% OCV, `func` | 0 ps | +18.8 ps | sign-off, run 27, 59a5d17 | met |
-| Hold at SS, TT, FF, `func` | 0 ps | +16.2, +12.8, +4.8 ps | sign-off, run 27, 59a5d17 | met |
-| Hold, `shift` | 0 ps | +20.5, +12.8, +3.8 ps | sign-off, run 27, 59a5d17 | met |
-| Slew and capacitance | Liberty's limits | 0 pins over at every corner in both modes, worst 316.9 ps at SS against 320; capacitance passes | sign-off, run 27, 59a5d17 | met |
-| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 27, 59a5d17 | met |
-| Port registers near mean clock arrival | 50 ps | `core_clk` 27.6 ps at SS, 0 of 319 over; channels and `hclk` pass | sign-off, run 27, 59a5d17 | met |
-| Clock-pin slew at TT | 60 ps | 56.9 ps | sign-off, run 27, 59a5d17 | met |
-| Shift port budgets against mean arrival | specification's | pass | sign-off, run 27, 59a5d17 | met |
-| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 74.3 ps and 309.8 ps at SS, 64.2 and 244.7 at TT, 60.4 and 209.1 at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (59.2, 31.2, 27.9 ps of skew at SS) | `check_clocks`, run 27, 59a5d17 | met |
-| Hold buffers | under 10% of cell area, by domain and cause | 5,073 buffers, 517.4 um2, 4.64%; `core_clk` 4.02% (scan hops 3.14%), channels 0.26% and 0.27%, `hclk` 0.09% | `check_hold_buffers`, run 27, 59a5d17 | met |
-| SLVT share, flavours | 28% of cells or fewer; flops and clock buffers LVT or RVT | SLVT 0.30% of cells; every flop, latch and clock cell LVT or RVT | `check_vt`, run 27, 59a5d17 | met |
-| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups; shift simulation passes on the final netlist | `check_scan`, `scan-shift`, run 27, 59a5d17 | met |
-| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 27, 59a5d17 | met |
-| M7 corridors | no block wire inside | 0 shapes inside, 16,531 um of M7 outside | `check_routing`, run 27, 59a5d17 | met |
-| Routing, LVS | clean | 0 router violations, opens and shorts; LVS passes (wires traced to the cells' pins, no device extraction in the kit) | sign-off, run 27, 59a5d17 | met |
-| DRC | clean | pass: 258 rules on the 98 of 486 windows that the command draws | sign-off, run 27, 59a5d17 | met |
-| Static IR drop | 2% per rail | VDD 1.03%, VSS 1.08%, both at the channel 1 FIFO | sign-off, run 27, 59a5d17 | met |
-| Macro power | at or above the specification's | pass | sign-off `power`, run 27, 59a5d17 | met |
-| Power | none | 77.8 mW on the workload | sign-off, run 27, 59a5d17 | reported |
-| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 27, 59a5d17 | met |
-| Sign-off command, empty build folder | SIGNOFF PASS | `SIGNOFF FAIL`: 27 passed, `record` failed on release 1.0's figures; renewed, then the release run below | `make signoff` from a fresh clone, run 27, 59a5d17 | record renewed |
-| Project checks | every step passes | 12 passed: `views`, `check_timing_model`, `check_floorplan`, `check_clocks`, `port-latency`, `check_hold_buffers`, `check_routing`, `check_vt`, `check_resets`, `check_scan`, `scan-shift`, `reset-sim-final`; the 13th step, the sign-off command, failed on `record` (row above) | `make signoff`, run 27, 59a5d17 | met |
-| Release bars | nothing open | `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) | `signoff run --release`, run 27 | met |
+| Channel throughput | 792 words/us or more | 799.9 words/us | sign-off `goals`, run 28, 882c6e5 | met |
+| Testbench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 12 runs pass; 30 of 30 and 18 of 20; 97.68% lines, 97.57% branches | sign-off, run 28, 882c6e5 | met |
+| Gate-level, equivalence, RTL match | pass | pass | sign-off, run 28, 882c6e5 | met |
+| Crossings, structure | pass | pass | sign-off, run 28, 882c6e5 | met |
+| Outline | 47,060 um2 or less | 47,057 um2 (177.12 x 265.68 um) | sign-off `goals`, run 28, 882c6e5 | met |
+| Size | `LANES` nearest 50,000 cells | 63,620 synthesized cells at 3 lanes | run 28, 882c6e5 | set |
+| Setup at SS, 5% OCV, `func` | 0 ps | +16.8 ps | sign-off, run 28, 882c6e5 | met |
+| Hold at SS, TT, FF, `func` | 0 ps | +18.0, +11.6, +3.6 ps | sign-off, run 28, 882c6e5 | met |
+| Hold, `shift` | 0 ps | +24.8, +15.0, +3.6 ps | sign-off, run 28, 882c6e5 | met |
+| Slew and capacitance | Liberty's limits | 0 pins over at every corner in both modes, worst 319.9 ps at SS against 320; capacitance passes | sign-off, run 28, 882c6e5 | met |
+| Port buffers | a buffer at each switching port | 0 ports without | sign-off, run 28, 882c6e5 | met |
+| Port registers near mean clock arrival | 50 ps | `core_clk` 27.4 ps at SS, 0 of 319 over; channels and `hclk` pass | sign-off, run 28, 882c6e5 | met |
+| Clock-pin slew at TT | 60 ps | 56.7 ps | sign-off, run 28, 882c6e5 | met |
+| Shift port budgets against mean arrival | specification's | pass | sign-off, run 28, 882c6e5 | met |
+| Skew, insertion per tree | 80 ps, 350 ps | `core_clk` 73.2 ps and 309.8 ps at SS, 63.3 and 244.6 at TT, 60.2 and 208.8 at FF; `hclk`, `ch0_rclk`, `ch1_rclk` pass at every corner (58.8, 30.4, 28.2 ps of skew at SS) | `check_clocks`, run 28, 882c6e5 | met |
+| Hold buffers | under 10% of cell area, by domain and cause | 2,154 buffers, 219.55 um2, 2.02%; `core_clk` 1.47% (scan hops 0.54%), channels 0.25% each, `hclk` 0.05% | `check_hold_buffers`, run 28, 882c6e5 | met |
+| SLVT share, flavours | 28% of cells or fewer; flops and clock buffers LVT or RVT | SLVT 0.23% of cells; every flop, latch and clock cell LVT or RVT | `check_vt`, run 28, 882c6e5 | met |
+| Scan chains | 16, within 5%, lockups | 16 of 806 or 807 flops, 3 lockups, 46 synchronizer pairs adjacent; shift simulation passes on the final netlist with the functional inputs at random | `check_scan`, `scan-shift`, run 28, 882c6e5 | met |
+| Four-state reset | no control output unknown | 7 outputs known for 1,000 cycles, final netlist | `reset-sim-final`, run 28, 882c6e5 | met |
+| M7 corridors | no block wire inside | 0 shapes inside, 15,158.8 um of M7 outside | `check_routing`, run 28, 882c6e5 | met |
+| Routing, LVS | clean | 0 router violations, opens and shorts; LVS passes (wires traced to the cells' pins, no device extraction in the kit) | sign-off, run 28, 882c6e5 | met |
+| DRC | clean | pass: 258 rules on the 98 of 486 windows that the command draws | sign-off, run 28, 882c6e5 | met |
+| Static IR drop | 2% per rail | VDD 1.03%, VSS 1.08%, both at the channel 1 FIFO | sign-off, run 28, 882c6e5 | met |
+| Macro power | at or above the specification's | pass | sign-off `power`, run 28, 882c6e5 | met |
+| Power | none | 77.8 mW on the workload, leakage 2.5 mW | sign-off, run 28, 882c6e5 | reported |
+| Timing models | within 1 ps of the flat block | every figure within 1.0 ps at SS, TT, FF `func` and SS, FF `shift` | `check_timing_model`, run 28, 882c6e5 | met |
+| Sign-off command, empty build folder | SIGNOFF PASS | `SIGNOFF FAIL`: 27 passed, `record` failed on release 1.1's figures; renewed, then the release run below | `make signoff` from a fresh clone, run 28, 882c6e5 | record renewed |
+| Project checks | every step passes | 12 passed: `views`, `check_timing_model`, `check_floorplan`, `check_clocks`, `port-latency`, `check_hold_buffers`, `check_routing`, `check_vt`, `check_resets`, `check_scan`, `scan-shift`, `reset-sim-final`; the 13th step, the sign-off command, failed on `record` (row above) | `make signoff`, run 28, 882c6e5 | met |
+| Release bars | nothing open | `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) | `signoff run --release`, run 28, 2ebdbfc | met |
 
 Paths through the SRAMs rest on their typical-only timing view with a 10%
 derate, so those figures are estimates, as are SRAM power and IR drop.
-`make port-latency` ran in run 27's `make signoff`; the integration
+`make port-latency` ran in run 28's `make signoff`; the integration
 notes give its figures.
 
 ## RTL freeze
 
 The RTL is frozen at its state of commit 3696e5d, unchanged since then and
-through run 27. The runs of this pass asked for no RTL change. A later
+through run 28. The runs of this pass asked for no RTL change. A later
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
@@ -88,49 +105,60 @@ in its commit.
 |---|---|---|---|
 | 1.0 | 5fe99c7 | 25, `make signoff` from an empty build folder, 13,953 s on 8 threads | `SIGNOFF PASS kerikeri_llr: 28 passed`; 12 of 13 project steps pass, `check_clocks` fails on `core_clk`; not signed off |
 | 1.1 | 59a5d17, record f165d71 | 27, `make signoff` from an empty build folder, 15,646 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.0's figures); 12 of 12 project checks pass; after the record's renewal, `--release`: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) |
+| 1.2 | 882c6e5, record 2ebdbfc | 28, `make signoff` from an empty build folder, 16,114 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.1's figures); 12 of 12 project checks pass; after the record's renewal, `--release` on run 28's build: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run). Release 1.1's procedure, with one full run: the release run is run 28 itself, and the record's renewal and the `--release` run judged its build |
 
 Run 26 (commit 15e295d), the first attempt at release 1.1, stopped in
 `eco_wire` on 77 router violations after 15,483 s; commit 59a5d17 mends
-that stage (record of runs 26b and 27). Each release stays buildable from
-its commit: `make signoff` once on a fresh clone with an empty build
-folder and an empty home folder. Every figure in the table of targets
-comes from run 27.
+that stage (record of runs 26b and 27). A first start of run 28, on
+commit b4666bd, whose flow inputs 882c6e5 keeps, was cut off in
+`eco_wire` when its machine was shut down; its figures up to that stage
+equal run 28's. Each release stays buildable from its commit: `make
+signoff` once on a fresh clone with an empty build folder and an empty
+home folder. Every figure in the table of targets comes from run 28.
 
 ## Open items
 
-- Hold is at its thinnest at FF in `shift`: +3.8 ps on the path from
-  `u_regs.irq` to the `irq` output, and +4.8 ps on the worst scan hop,
-  `g_channel[0].g_lane[2].u_lane.word_seg[5]` to `half_seg[6]/SI`, in
-  both modes (run 27; +3.3 ps on a scan hop in run 25). A top that times
-  the block flat may read it a few ps worse.
+- Hold is at its thinnest at FF: +3.6 ps in both modes on the scan hop
+  from `g_channel[0].u_crossbar.bank_wr_data[46]` to
+  `g_channel[0].u_crossbar.g_bank[1].route_data[25]/SI`, and +5.3 ps on
+  the path from `u_regs.irq` to the `irq` output in `shift` (run 28;
+  +3.8 and +4.8 ps in run 27). The `core_clk` inputs' hold at FF is
+  6.6 ps (`port-latency`, run 28; 14.4 ps in run 27). A top that times
+  the block flat may read these a few ps worse.
+- The worst slew at SS is 319.9 ps against Liberty's 320, on
+  `_101358_/A2` (run 28; 316.9 ps in run 27): the wire ECO repairs
+  only pins over the limit.
 - `eco_wire` takes the clock trunk rule off its nets for its incremental
   route and puts it back before the save. Had the stage removed a trunk
   net's wire, that net would have been routed at the default spacing; in
-  run 27 it removed none. Why the incremental route, and not the full
-  routes, marks the trunks' pin accesses beside the rails was not
+  runs 27 and 28 it removed none. Why the incremental route, and not the
+  full routes, marks the trunks' pin accesses beside the rails was not
   found in the router.
-- The ECO stage's hold repair (`flow/eco.tcl`) puts six `HB4xp67` delay
-  cells, about 115 ps each at SS, on the crossing path from
-  `g_channel[1].u_ingress.u_fifo.flags[2]` (`ch1_rclk`) into
-  `rd_flags[0]`, a path bounded by `set_max_delay` and otherwise timed for
-  hold as between related clocks. The `core_clk` path from `rd_bin[0]`
-  into `rd_flags[0]` shares five of them and misses setup by 281.4 ps at
-  SS after the ECO stage's reroute, until `eco_vt` recovers it with SLVT
-  swaps (runs 26 and 27; sign-off passes). Why the repair gave a
-  crossing that much hold delay, and why it did not protect the shared
-  path's setup, was not examined; hold on the clock crossings is not cut
-  in the constraints.
+- The scan chains are ordered by leaf cluster after the tree, nearest
+  cluster next (specification, Scan). An order that also skips a next
+  flop whose hop the timer's clock paths find under the hold margin
+  would leave an estimated 466 hops under the margin before repair,
+  against 692 for the order built (record of run 28, section 3.2); it
+  needs each hop's clock paths inside the tree stage and was not built.
+  The hops that still fail before repair run between two leaves, mostly
+  across `core_clk` taps; run 28 has 755 hold buffers on scan hops,
+  against 3,640 in run 27.
 - Design review R20 to R29 on the new tree are open where their rows say
-  that no fix was made; their tests ran in run 27.
-- The `core_clk` tree's skew margin is thin at SS: 74.3 ps against 80
-  (run 27). Its earliest register is `g_channel[1].u_parser.desc_rows[32]`
-  and its latest `g_channel[1].g_lane[0].u_lane.g_queue[0].entry[4]`;
-  which line of the budget in specification section 8.2 takes the margin
-  was not read on the final database.
+  that no fix was made; their tests ran in run 28.
+- The `core_clk` tree's skew margin is thin at SS: 73.2 ps against 80
+  (run 28). Read by level on run 28's final database, the cluster-loads
+  line of the skew budget (specification section 8.2) takes the margin:
+  the latest register's gate, `g_channel[1].g_lane[0].u_lane.g_queue[0]
+  .u_gate.u_icg`, and its pin wire arrive 29.9 ps after the earliest
+  register's gate clone against the line's 20 ps, while the rib and tap
+  loads take 18.0 ps against 15 and the place along the spine 25.3 ps
+  against 25. The corners' line (20 ps) is unused at SS (record of run
+  28, section 8). No gate was cloned or resized for it.
 - `eco_wire` works in rounds, for at most three: after each route and
   extraction it looks again at the slew limit. Run 22c needed two rounds
-  on run 22's stages; runs 24 to 27 needed one. A second round costs about 25
-  minutes of detailed routing.
+  on run 22's stages; runs 24 to 27 needed one, and run 28 two (a scan
+  input behind a port buffer's net, after the first round's route). A
+  second round costs about 25 minutes of detailed routing.
 - An incremental route of the whole ECO stage was tried and not kept: it
   was slower than the full reroute and left 682 router violations (record
   of runs 20 and 21). The ECO stage keeps its full reroute, and only the
@@ -192,11 +220,14 @@ share (`check_vt`), reset nets (`check_resets`), scan chains and lockups
 reset simulation of the final netlist (`reset-sim-final`), the floorplan
 check on the final database (`check_floorplan`), clock latency to the port
 registers (`port-latency`), and the hand-off views with their model check.
-Run 27 took 4 h 21 min from an empty build folder on 8 threads, of it
-87 minutes in the route stage, 68 in the ECO stage's reroute, 32 in
-`eco_wire` (one detailed route), 29 in the sign-off command and 19 in the
-project's steps after it; it shared the machine with another run for about
-its first two and a half hours, and run 25 took 3 h 53 min alone. The detailed router takes about 32 GB: run no second route beside
+Run 28 took 4 h 29 min from an empty build folder on 8 threads, of it
+70 minutes in the route stage, 59 in the ECO stage's reroute, 59 in
+`eco_wire` (two rounds, each with a detailed route), 31 in the sign-off
+command and 32 in the project's steps after it, 15 of them in the scan
+shift simulation (8 to build the model of the final netlist, 6 to run
+it). Run 27 took 4 h 21 min with one round of `eco_wire`,
+sharing the machine with another run, and run 25 took 3 h 53 min
+alone. The detailed router takes about 32 GB: run no second route beside
 it on a machine of 47 GB. `make
 power-sources` writes the IR-drop feed points, one per rail every 50 um on
 the M9 straps, into `signoff/kerikeri_llr.power.toml`.
