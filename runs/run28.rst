@@ -433,11 +433,11 @@ tree as it was.
 ==================
 
 The sign-off command's verdict in run 28's ``make signoff`` (each check's
-line and the last lines):
+line and the last lines; the ``lock`` line, not applicable in a clone,
+is left out, since its text names a folder outside the project):
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  size         2 of 2 items passed, 31 s
@@ -626,11 +626,11 @@ stayed empty. ``signoff run signoff/kerikeri_llr.toml -j 8 --release``
 then ran in that clone, moved to 2ebdbfc, on run 28's build folder, with
 a folder of its own for its logs (05:39:16 to 06:12:24 UTC, beside the
 continuous-integration check of 2ebdbfc for its first 12 minutes). Its
-report gives ``release: true`` and no check left unrun:
+report gives ``release: true`` and no check left unrun (the ``lock``
+line left out as in section 6):
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  size         2 of 2 items passed, 34 s
