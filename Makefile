@@ -430,16 +430,29 @@ FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD)/eco_wire/$(TOP).spef \
 SIGNOFF_STEPS := signoff-run views check_timing_model check_floorplan check_clocks port-latency check_hold_buffers check_routing check_vt \
                  check_resets check_scan scan-shift reset-sim-final
 
-.PHONY: signoff signoff-run reset-sim-final
+.PHONY: signoff signoff-release signoff-run reset-sim-final
 
+# Once the release database is built, release 1.2's checks and revision
+# 2's ECO with its checks run side by side, each with its own log; the
+# abstracts are compared when both are done
 signoff: $(FINAL_GDS) power-sources
+	@echo "signoff: release checks in build/signoff-release.log, revision 2 in build/signoff-eco1.log"; \
+	$(MAKE) --no-print-directory signoff-release > build/signoff-release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-eco1 > build/signoff-eco1.log 2>&1; eco=$$?; \
+	wait $$release; release_status=$$?; \
+	$(MAKE) --no-print-directory abstract-compare; compare=$$?; \
+	grep -hE '^signoff(-release|-eco1)?: |^SIGNOFF ' build/signoff-release.log build/signoff-eco1.log; \
+	echo "signoff: release $$release_status, revision 2 $$eco, abstracts $$compare"; \
+	test $$release_status -eq 0 -a $$eco -eq 0 -a $$compare -eq 0
+
+signoff-release: $(FINAL_GDS) power-sources
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
+	  echo "signoff-release: $$step"; \
 	  if $(MAKE) --no-print-directory $$step $(FINAL_CHECKS); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	  else failed=$$((failed + 1)); echo "signoff-release: $$step failed"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff-release: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
@@ -532,3 +545,9 @@ PIN_TABLE ?= doc/pin_table.rst
 
 pin-table: $(VIEWS_DB)
 	env PIN_TABLE_DB=$(VIEWS_DB) PIN_TABLE=$(PIN_TABLE) $(OPENROAD) flow/pin_table.tcl
+
+# ------------------------------------------------------------------
+# Revision 2, an ECO on the release database
+# ------------------------------------------------------------------
+
+include eco/eco1.mk

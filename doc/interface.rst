@@ -6,6 +6,12 @@
 Kerikeri-LLR interface
 ==========================================
 
+Two revisions of the block exist. Revision 2 answers a read of a block
+beyond the codeword (288 to 511) as an error and reports it in a status
+bit of its own, where revision 1 reads an aliased address. Firmware tells
+them apart by the version field of ``ID``. Everything else is the same in
+both, and this document gives the differences where they arise.
+
 1 Ports
 =======
 
@@ -50,7 +56,7 @@ core_rst_n          1      in   Core reset, active low, asynchronous
 llr_req_valid       1      in   Read request in this cycle
 llr_req_chan        1      in   Channel
 llr_req_buf         1      in   Buffer of the channel
-llr_req_block       9      in   Block of 64 cells, 0 to 287
+llr_req_block       9      in   Block of 64 cells, 0 to 287 (see 2.1)
 llr_req_last        1      in   Release the buffer after this request
 llr_rsp_valid       1      out  Beat of the request made 5 cycles before
 llr_rsp_data        256    out  LLR of cell c in bits 4c+3 to 4c
@@ -137,10 +143,20 @@ buffer, or a request for a buffer that follows a request with
 valid all-zero beat and sets the read error status bit (``STATUS[4]``). It
 releases nothing.
 
+In revision 2 a request whose ``llr_req_block`` is 288 to 511 is answered
+in the same way, with a valid all-zero beat in cycle ``c+5``. It reads no
+bank, leaves its buffer in its state and releases nothing, even with
+``llr_req_last``. It sets the range error status bit (``STATUS[5]``), and
+also ``STATUS[4]`` when its buffer is not readable. In revision 1 such a
+request reads the banks at the addresses that an in-range block would
+use, which hold words of other planes or of no page, and returns them
+mapped with no status bit set. Software must not rely on that answer.
+
 ``llr_req_last`` releases the buffer. The beat of that request is still
 mapped with the buffer's own LLR set, and the buffer is free from cycle
 ``c+6``. A request with ``llr_req_last`` blocks its buffer for the next four
-cycles even when it was itself not readable.
+cycles even when it was itself not readable, or in revision 2 beyond the
+codeword.
 
 While ``llr_rsp_valid`` is low, ``llr_rsp_data`` holds the last beat, and
 while ``cw_valid`` is low, ``cw_desc`` holds the last descriptor. Both are
@@ -207,7 +223,8 @@ Address         Access    Content                                     Domain
 Accesses to the hclk domain take no wait state. Accesses to the core domain
 cross the bridge and take wait states, 6 to 9 for the table and 5 to 8 for
 core registers when the table is free. Writes to read-only registers and to
-bits 31:5 of ``STATUS`` are ignored and answered OKAY. A read of
+the bits of ``STATUS`` above its last field (31:5 in revision 1, 31:6 in
+revision 2) are ignored and answered OKAY. A read of
 ``IRQ_ENABLE`` right after a write to it returns the new value. A size other than 32 bits is answered
 with ERROR. An access to the core domain is answered with ERROR when the core
 is in reset as it starts, or enters reset before it completes. An ERROR takes
@@ -223,14 +240,18 @@ and are cleared only by ``core_rst_n``.
 Register              Bits    Field
 ====================  ======  ==================================================
 ID                    31:16   ``16'h4B4C``
-ID                    15:8    Version, 1
+ID                    15:8    Version: 1 for revision 1, 2 for revision 2
 ID                    7:0     ``LANES``
 STATUS                0       Channel 0 dropped a page in a flush
 STATUS                1       Channel 1 dropped a page in a flush
 STATUS                2       Channel 0 discarded a page with a header error
 STATUS                3       Channel 1 discarded a page with a header error
 STATUS                4       A read request found its buffer not readable
+STATUS                5       A read request named a block beyond 287
+                              (revision 2; reads 0 in revision 1)
 IRQ_ENABLE            4:0     Enable of the STATUS bit of the same number
+IRQ_ENABLE            5       Enable of ``STATUS[5]`` (revision 2; reads 0
+                              in revision 1)
 DROP_COUNT            15:0    Channel 0 pages dropped
 DROP_COUNT            31:16   Channel 1 pages dropped
 HEADER_ERROR_COUNT    15:0    Channel 0 pages discarded with a header error
@@ -241,6 +262,7 @@ BUFFER_STATE          7:0     2 bits per buffer (channel 0 buffer 0 lowest):
                               0 free, 1 filling, 2 ready, 3 reading
 ====================  ======  ==================================================
 
+Bits of ``STATUS`` and ``IRQ_ENABLE`` above their last field read 0.
 ``irq`` is high while any bit of ``STATUS`` and ``IRQ_ENABLE`` are both set.
 It follows a status change within 4 cycles of ``hclk``.
 
@@ -256,6 +278,13 @@ Case                                             Outcome
 Read of a free or filling buffer                 Zero beat, read error bit, no bank read
 Read after ``llr_req_last`` to the same buffer   Zero beat, read error bit
 within 4 cycles
+Read of a block beyond 287, revision 2           Zero beat, range error bit, no bank read,
+                                                 no release, buffer state unchanged
+Read of a block beyond 287 of a buffer that is   Zero beat, range error and read error bits
+not readable, revision 2
+Read of a block beyond 287 with                  As above, and the buffer is blocked for the
+``llr_req_last``, revision 2                     next 4 cycles
+Read of a block beyond 287, revision 1           A beat of aliased words, no status bit
 Release while earlier reads are in the pipeline  Earlier reads complete with the buffer's
                                                  data and LLR set
 Release before the descriptor is accepted        The buffer stays ready until the descriptor

@@ -507,6 +507,23 @@ first readable request of a ready buffer reports ``read_start``. A readable
 request with ``llr_req_last`` reports ``release`` as it leaves the t+4
 stage, so the last beat is still mapped with the buffer's own LLR set.
 
+In revision 2 a request for a block beyond the codeword (288 to 511) is
+not readable either. The t+1 stage decides it from the captured block
+number, ``capture_block >= 288``, and gates the bank read enables, the
+readable flag that travels with the request, ``read_start`` and the
+started flags with it. ``read_error`` keeps its meaning, so a request
+beyond the codeword raises ``range_error`` and, when its buffer is not
+readable, ``read_error`` too. The decision was placed at t+1 after
+reading release 1.2's final database at SS: the readability term meets
+setup at the 16 bank read enables by 258.3 ps and at the bank address
+registers by 245.9 ps, room for the two gates that the comparison adds.
+Deciding at the capture edge instead would cost one register at the
+pins, where the block's capture flops already hold the worst
+``core_clk`` input hold at FF (+6.6 ps). The bank address registers keep
+loading on the buffer's readability alone, so the range term reaches
+only the read enables and the pipeline's flags, and an address loaded
+for a request beyond the codeword is never used.
+
 The mapper holds one 32-bit LLR set per buffer. It arbitrates the table
 between LLR-set requests (channel 0 first, then channel 1) and the AHB
 bridge, one access per cycle, with the set requests first. The descriptor
@@ -516,9 +533,10 @@ register is empty, and returns ``desc_ready`` to the owning channel one cycle
 after ``cw_valid`` and ``cw_ready`` meet at the pins, so a buffer released
 before its descriptor is accepted stays ready until then.
 
-Each bank's address register loads only when that bank is read, which keeps
-idle SRAM address pins still. ``read_start`` and ``read_error`` pulse in
-cycle c+2 of their request, and ``release_buf`` in cycle c+5.
+Each bank's address register loads only when that bank is read (revision
+2: by a request for its buffer that uses the bank), which keeps idle SRAM
+address pins still. ``read_start``, ``read_error`` and ``range_error``
+pulse in cycle c+2 of their request, and ``release_buf`` in cycle c+5.
 
 A table access, from an LLR-set request or the bridge, is a one-cycle SRAM
 access. Read data is registered in the cycle after the access, so an LLR set
@@ -540,6 +558,8 @@ bank_rd_data[16]                64      in
 readable[4]                     1       in        Buffer ``2*chan + buf``
 read_start[4], release_buf[4]   1       out       Pulses to ``buffer_control``
 read_error                      1       out       Pulse per request that was not readable
+range_error                     1       out       Pulse per request beyond the codeword
+                                                  (revision 2)
 set_req_valid[2]                1       in        From each channel's ``buffer_control``
 set_req_ready[2]                1       out       Request granted
 set_req_buf[2], set_req_group   1, 8    in
@@ -588,6 +608,9 @@ Core-side status bits are set by events and cleared by writing ones through
 the bridge. A status event in the same cycle as a clear of its bit wins, and
 ``DROP_COUNT`` adds the value of ``pages_dropped``. Each status bit crosses to ``hclk`` through a ``sync_cell``, and
 ``irq`` is a register of the status bits masked by the enable register.
+Revision 2 has six status bits, the sixth set by ``range_error``, with
+its enable and its ``sync_cell``, and reads 2 in the version field of
+``ID``.
 
 ============================  ======  ========  =======================================
 Port                          Width   Dir       Function
@@ -604,6 +627,8 @@ page_done[2]                  1       in        Pulse per completed page
 pages_dropped[2]              2       in        Pages dropped by a flush
 header_error[2]               1       in        Pulse per discarded page
 read_error                    1       in        Pulse per unreadable request
+range_error                   1       in        Pulse per request beyond the codeword
+                                                (revision 2)
 buffer_state[2]               4       in        From each ``buffer_control``
 ============================  ======  ========  =======================================
 
@@ -1146,3 +1171,44 @@ decoder, the buffer layout and the LLR mapping from this document. It writes
 the test pages and expected beats into ``tests/cases/`` and computes the
 workload's average code length and throughput margin. The self-checking
 top-level testbench in ``tb/`` reads them.
+
+11 Revision 2
+=============
+
+Revision 2 changes the function after release 1.2's database was frozen,
+so it is made as an ECO on that database (interface specification,
+section 2.1, gives the change). The release's RTL, testbench,
+constraints and flow scripts stay as they are, and ``make`` still
+rebuilds release 1.2's database from them. The change is the patch
+``eco/revision2.patch`` to the RTL, the model and the testbench, which
+``make`` applies to a copy under the build folder. The ECO's stages are
+given in the following table.
+
+==========  ==================================================================
+Stage       Work
+==========  ==================================================================
+synth       The patched copy, synthesized by the release's own script
+edit        Both netlists and the release's final database written out as
+            text. ``eco/cones.py`` simulates both netlists on the same
+            random register, macro and port values and lists the
+            registers whose inputs differ. Their fan-in cones are copied
+            into the database, reusing every net whose value equals a
+            release net's, and the cells left without loads are removed.
+            New registers take their scan twin, go on free sites with
+            every other cell locked, join the nearest leaf of their own
+            tree and enter a chain ahead of the nearest flop of their
+            domain, a synchronizer's two stages together.
+eco_wire    Hold of the touched pins in ``func`` and ``shift`` at SS and FF,
+            mended by delay cells, and an incremental route of the touched
+            nets, repeated until no touched pin is under the 10 ps margin
+final       The release's final stage: fill, netlist and DEF, then the GDS
+==========  ==================================================================
+
+The equivalence check of the ECO's sign-off, against the patched
+netlist, proves the edit. A net that is nearly constant over the random
+values is matched by structure instead of by value, since a rare term
+can look constant, and the script's choices are never taken as proof.
+The ECO has its own sign-off configuration with the release's limits, a
+frozen table that keeps placement, pins, pin order, outline, clock tree
+and ports of the release, and bounds on the cells that it adds, removes
+and moves and on the nets that it routes again.
