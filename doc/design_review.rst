@@ -251,3 +251,93 @@ their plusargs (``test=NAME``), and flow reports by their make target.
      - The enables are timed by the clock-gating checks in both modes and
        repaired with the other setup paths.
      - Setup at SS in both modes in sign-off, run 28
+
+2 Revision 2
+============
+
+Revision 2 (interface specification, section 2.1) changes the
+architecture of the read port, so the change was read by a reviewer who
+had no part in it, with the requirements, the interface specification,
+the specification and the RTL difference. Each case below was worked
+through in simulations of the patched RTL. No finding was serious. V1
+and V3 hold for release 1.2 as well. The rows R30 to R32 give the
+decisions that the change itself rests on. The following table gives
+each finding, its severity, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A readable request with ``llr_req_last`` in cycle c, then a request
+       for the same buffer in c+5: the RTL refuses it (zero beat,
+       ``STATUS[4]``), while the interface said only that the buffer is
+       blocked for four cycles and free from c+6.
+     - Minor
+     - The interface says that a request is judged against its buffer's
+       state in the cycle after it is made, and lists the case among the
+       requests that meet. The RTL is unchanged.
+     - Directed case of ``test=basic`` in the patched bench, in-range and
+       beyond the codeword, exact ``STATUS``
+   * - V2
+     - The row for a request beyond 287 with ``llr_req_last`` read "as
+       above" after the row of an unreadable buffer, so it claimed the read
+       error bit for a readable one.
+     - Minor
+     - The row gives its outcome in full.
+     - ``test=basic`` (exact ``STATUS`` after such a request on a ready
+       buffer)
+   * - V3
+     - Revision 1's answer to a block beyond 287 was given as an aliased
+       beat only; it also moves a ready buffer to reading and releases it
+       with ``llr_req_last``.
+     - Minor
+     - The interface gives both effects for revision 1.
+     - ``make eco1-bench-release-rtl``: the patched bench on release 1.2's
+       RTL fails on ``BUFFER_STATE`` after such requests
+   * - V4
+     - The specification said that the address registers keep the address
+       pins of idle banks still; in revision 2 a request beyond the
+       codeword moves them without a read.
+     - Note
+     - The specification says so; no read is affected.
+     - Reviewer's simulation of an in-range read in c and a request beyond
+       the codeword in c+1 for the same buffer
+   * - V5
+     - A read-port class added to the reference model was used by no
+       generator or test.
+     - Note
+     - Removed; the model's change is the zero beat of a block beyond 287.
+     - ``model/`` in the patch
+   * - R30
+     - The range term at the capture edge would load the ``llr_req_block``
+       pins, whose capture flops hold the worst ``core_clk`` input hold at
+       FF (+6.6 ps), and cost a register.
+     - Decision
+     - The range is decided at t+1 from the capture register: the read
+       enables met setup there by 258.3 ps at SS on release 1.2's final
+       database.
+     - Trial ``flow/trials/readable_slack.tcl``; setup at SS in the ECO's
+       sign-off
+   * - R31
+     - Gating the 128 bank address registers with the range term would
+       change their cones and enlarge the ECO.
+     - Decision
+     - The address registers load on the buffer's readability alone; only
+       the 16 read enables and the pipeline's flags take the range term.
+     - Equivalence of the ECO's database with the patched netlist; bench
+       runs with requests beyond 287 in mid-traffic
+   * - R32
+     - A bank read enable left on for a request beyond the codeword shows
+       at no port, since the beat is zeroed by the pipeline's readable
+       flag, so no bench can see it.
+     - Note
+     - None in the design. A hand mutant that drops the range term from the
+       read enables alone survives the bench, and the equivalence check is
+       what holds the netlist to the RTL there.
+     - Record of the ECO, section on tests

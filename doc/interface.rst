@@ -150,11 +150,15 @@ bank, leaves its buffer in its state and releases nothing, even with
 also ``STATUS[4]`` when its buffer is not readable. In revision 1 such a
 request reads the banks at the addresses that an in-range block would
 use, which hold words of other planes or of no page, and returns them
-mapped with no status bit set. Software must not rely on that answer.
+mapped with no status bit set. It also counts as a read: it moves a
+ready buffer to reading and, with ``llr_req_last``, releases the buffer.
+Software must not rely on that answer.
 
 ``llr_req_last`` releases the buffer. The beat of that request is still
 mapped with the buffer's own LLR set, and the buffer is free from cycle
-``c+6``. A request with ``llr_req_last`` blocks its buffer for the next four
+``c+6``. A request is judged against the state of its buffer in the cycle
+after it is made, so a request for that buffer in cycle ``c+5`` already
+finds it free. A request with ``llr_req_last`` blocks its buffer for the next four
 cycles even when it was itself not readable, or in revision 2 beyond the
 codeword.
 
@@ -282,9 +286,15 @@ Read of a block beyond 287, revision 2           Zero beat, range error bit, no 
                                                  no release, buffer state unchanged
 Read of a block beyond 287 of a buffer that is   Zero beat, range error and read error bits
 not readable, revision 2
-Read of a block beyond 287 with                  As above, and the buffer is blocked for the
-``llr_req_last``, revision 2                     next 4 cycles
-Read of a block beyond 287, revision 1           A beat of aliased words, no status bit
+Read of a block beyond 287 with                  Zero beat, range error bit, read error bit
+``llr_req_last``, revision 2                     only if the buffer is not readable, no
+                                                 release, the buffer blocked for the next 4
+                                                 cycles
+Read of a block beyond 287, revision 1           A beat of aliased words, no status bit; the
+                                                 request counts as a read and releases the
+                                                 buffer with ``llr_req_last``
+Read in cycle ``c+5`` after a readable read      Zero beat, read error bit: the buffer is
+with ``llr_req_last`` in cycle ``c``             free when the request is judged
 Release while earlier reads are in the pipeline  Earlier reads complete with the buffer's
                                                  data and LLR set
 Release before the descriptor is accepted        The buffer stays ready until the descriptor

@@ -533,9 +533,11 @@ register is empty, and returns ``desc_ready`` to the owning channel one cycle
 after ``cw_valid`` and ``cw_ready`` meet at the pins, so a buffer released
 before its descriptor is accepted stays ready until then.
 
-Each bank's address register loads only when that bank is read (revision
-2: by a request for its buffer that uses the bank), which keeps idle SRAM
-address pins still. ``read_start``, ``read_error`` and ``range_error``
+Each bank's address register loads only when that bank is read, which
+keeps the address pins of unread banks still. In revision 2 it loads with
+every request for its readable buffer that uses the bank, so a request
+beyond the codeword moves the address pins of banks that it does not
+read, with no effect on any read. ``read_start``, ``read_error`` and ``range_error``
 pulse in cycle c+2 of their request, and ``release_buf`` in cycle c+5.
 
 A table access, from an LLR-set request or the bridge, is a one-cycle SRAM

@@ -168,7 +168,15 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
    localparam logic [1:0]  STATE_FREE     = 2'd0;
    localparam logic [1:0]  STATE_FILLING  = 2'd1;
    localparam logic [1:0]  STATE_READY    = 2'd2;
-@@ -427,7 +433,10 @@
+@@ -390,6 +396,7 @@
+   // The core logic leaves reset four edges after the pin rises, so a
+   // request is first accepted at the fifth edge (core_live).
+   int unsigned core_edge       = 0;
++  real         core_edge_time  = 0.0;
+   int          core_high_edges = 0;
+   int          core_low_edges  = 0;
+   bit          core_live       = 1'b0;
+@@ -427,7 +434,10 @@
      logic [255:0] expected;
      if (due.zero) begin
        zero_beats++;
@@ -180,7 +188,15 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
          fail($sformatf("beat of an unreadable request (channel %0d block %0d) is not zero", due.channel, due.block));
        end
        return;
-@@ -591,19 +600,111 @@
+@@ -519,6 +529,7 @@
+   always @(posedge core_clk) begin
+     expectation_t due;
+     core_edge++;
++    core_edge_time = $realtime;
+     if (core_rst_n) begin
+       core_high_edges++;
+       core_low_edges = 0;
+@@ -591,19 +602,111 @@
    int            cw_ready_mode = 1;
    int            pages_read    [2]   = '{0, 0};
  
@@ -293,7 +309,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
    endfunction
  
    function automatic void fill_slots();
-@@ -656,11 +757,15 @@
+@@ -656,11 +759,15 @@
  
      // Round robin over the two buffers being read
      fill_slots();
@@ -310,7 +326,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
          chosen = index;
          break;
        end
-@@ -715,7 +820,8 @@
+@@ -715,7 +822,8 @@
    function automatic void forget_core_state();
      job_queue.delete();
      special_queue.delete();
@@ -320,7 +336,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      for (int channel = 0; channel < 2; channel++) begin
        expected_pages[channel].delete();
        reader_hold[channel] = 1'b0;
-@@ -723,6 +829,7 @@
+@@ -723,6 +831,7 @@
        for (int buffer = 0; buffer < 2; buffer++) begin
          buffer_held[channel][buffer]    = 1'b0;
          buffer_preread[channel][buffer] = 1'b0;
@@ -328,7 +344,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
        end
      end
    endfunction
-@@ -749,6 +856,27 @@
+@@ -749,6 +858,27 @@
                                zero: 1'b1, key: 0, in_reset: 1'b0});
    endfunction
  
@@ -356,7 +372,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
    // ------------------------------------------------------------------
    // PHY models
    // ------------------------------------------------------------------
-@@ -1146,6 +1274,41 @@
+@@ -1146,6 +1276,41 @@
      fail($sformatf("irq is not %0d %s", level, reason));
    endtask
  
@@ -398,7 +414,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
    function automatic logic [31:0] buffer_state_word(logic [1:0] states [2][2]);
      logic [31:0] word;
      word = '0;
-@@ -1175,6 +1338,13 @@
+@@ -1175,6 +1340,13 @@
      repeat (cycles) @(posedge core_clk);
    endtask
  
@@ -412,7 +428,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
    task automatic wait_drained(real limit_us, string what);
      real limit;
      limit = $realtime + limit_us * 1000.0;
-@@ -1286,7 +1456,7 @@
+@@ -1286,7 +1458,7 @@
    // The request in the last cycle of reset must go unanswered, and the
    // one in the first cycle after it gets a zero beat, since every buffer
    // is free.
@@ -421,7 +437,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      @(posedge core_clk);
      #(EAST_DELAY);
      core_rst_n = 1'b0;
-@@ -1297,7 +1467,8 @@
+@@ -1297,7 +1469,8 @@
        flush_armed[channel]   = 1'b0;
      end
      special_queue.push_back('{channel: 0, buffer: 1, block: 17, last: 1'b1, zero: 1'b1, key: 0, in_reset: 1'b1});
@@ -431,7 +447,49 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      repeat (cycles) @(posedge core_clk);
      #(EAST_DELAY);
      core_rst_n = 1'b1;
-@@ -1362,22 +1533,24 @@
+@@ -1355,6 +1528,41 @@
+     return 0;
+   endfunction
+ 
++  // The channel's job, paused before its last block, ends here with a
++  // readable llr_req_last in cycle c. The request for the same buffer in
++  // cycle c+5 is judged in cycle c+6, when the buffer is already free.
++  task automatic read_after_release(int channel, int block, logic [31:0] status, string what);
++    int        position;
++    read_job_t job;
++
++    position = -1;
++    foreach (job_queue[index]) begin
++      if (job_queue[index].channel == channel && job_queue[index].paused) begin
++        position = index;
++      end
++    end
++    if (position < 0 || job_queue[position].issued != BLOCKS - 1) begin
++      fail($sformatf("%s: no job of channel %0d waits before its last block", what, channel));
++      return;
++    end
++    job = job_queue[position];
++    job_queue.delete(position);
++    register_write(STATUS_ADDRESS, STATUS_MASK);
++
++    // Cycles c and c+5
++    @(posedge core_clk);
++    queue_read(channel, job.buffer, (job.offset + job.issued * job.stride) % BLOCKS, 1'b1, 1'b0, job.key);
++    repeat (READ_LATENCY) @(posedge core_clk);
++    queue_read(channel, job.buffer, block, 1'b0, 1'b1);
++    buffer_held[channel][job.buffer]    = 1'b0;
++    buffer_covered[channel][job.buffer] = 1'b1;
++    pages_read[channel]++;
++    wait_specials();
++
++    register_check(STATUS_ADDRESS, status, STATUS_MASK, what);
++    register_write(STATUS_ADDRESS, STATUS_MASK);
++  endtask
++
+   // ------------------------------------------------------------------
+   // Test: registers, table and basic pages
+   // ------------------------------------------------------------------
+@@ -1362,22 +1570,24 @@
    task automatic test_basic();
      logic [31:0] value;
      logic [1:0]  states [2][2];
@@ -460,7 +518,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      counters_check(0, 0, 0, 0, 0, 0);
      all_buffers_free("after reset");
      if (irq) begin
-@@ -1394,7 +1567,7 @@
+@@ -1394,7 +1604,7 @@
      expect_bus_error(1'b1, 12'h41C, HSIZE_WORD, "write of an unmapped address");
      expect_bus_error(1'b0, 12'h800, HSIZE_WORD, "read of an unmapped address");
      expect_bus_error(1'b1, 12'hFFC, HSIZE_WORD, "write of an unmapped address");
@@ -469,7 +527,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
  
      // Read-only registers ignore writes
      register_write(ID_ADDRESS, 32'h0);
-@@ -1406,9 +1579,9 @@
+@@ -1406,9 +1616,9 @@
  
      // Enable register
      register_write(IRQ_ENABLE_ADDRESS, 32'h0000_0015);
@@ -481,7 +539,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
  
      // LLR table, loaded back to back and read back
      table_load();
-@@ -1453,17 +1626,50 @@
+@@ -1453,17 +1663,50 @@
        end
      end
      wait_core(20);
@@ -535,7 +593,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
  
      // One page on channel 0, its buffer checked ready, reading and free
      reader_hold[0]   = 1'b1;
-@@ -1476,12 +1682,16 @@
+@@ -1476,12 +1719,16 @@
      end
      read_free_buffer(0, 0);
      read_free_buffer(0, 1);
@@ -552,7 +610,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
        end
      end
      if (buffer < 0) begin
-@@ -1491,8 +1701,51 @@
+@@ -1491,8 +1738,51 @@
      states = '{'{STATE_FREE, STATE_FREE}, '{STATE_FREE, STATE_FREE}};
      states[0][buffer] = STATE_READY;
      register_check(BUFFER_STATE_ADDRESS, buffer_state_word(states), 32'hFF, "BUFFER_STATE with a page ready");
@@ -606,15 +664,48 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
  
      // A table write to the page's group must not change the page's LLRs
      group = int'(descriptor_group(0, 0));
-@@ -1510,6 +1763,7 @@
+@@ -1504,17 +1794,39 @@
+     wait_core(10);
+     states[0][buffer] = STATE_READING;
+     register_check(BUFFER_STATE_ADDRESS, buffer_state_word(states), 32'hFF, "BUFFER_STATE while reading");
++
++    // In-range read five cycles after the page's release
++    foreach (job_queue[index]) begin
++      job_queue[index].pause_at = BLOCKS - 1;
++    end
+     resume_reads(0);
++    while (!reads_paused(0)) begin
++      @(posedge core_clk);
++    end
++    read_after_release(0, BLOCKS - 1, READ_ERROR, "STATUS after an in-range read five cycles after a release");
+     wait_drained(10.0, "first page");
+     all_buffers_free("after the first page");
      register_write(12'(4 * group), table_memory[group]);
  
++    // Read beyond the codeword five cycles after the release of page 1
++    next_pause_at[0] = BLOCKS - 1;
++    send_page(0, 1);
++    wait_accepted(0, 2, 10.0, "second page");
++    while (!reads_paused(0)) begin
++      @(posedge core_clk);
++    end
++    read_after_release(0, 300, READ_ERROR | BEYOND_ERROR,
++                       "STATUS after a read beyond the codeword five cycles after a release");
++    wait_drained(10.0, "second page");
++    all_buffers_free("after the second page");
++
      // Every page on both channels, with idle cycles and cw_ready toggling
 +    beyond_start(3, 1'b1);
      probe_after_last = 1'b1;
      reader_gap       = 20;
      cw_ready_mode    = 2;
-@@ -1525,11 +1779,12 @@
+     phy_gap          = '{0, 35};
+-    for (int page = 1; page <= page_first[0].size(); page++) begin
++    for (int page = 2; page <= page_first[0].size(); page++) begin
+       send_page(0, page);
+     end
+     for (int page = 0; page < page_first[1].size(); page++) begin
+@@ -1525,11 +1837,12 @@
      table_check();
      table_check();
      wait_drained(60.0, "basic pages");
@@ -628,7 +719,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      expect_irq(1'b1, "after reads just after a release");
      test_mode_hold();
    endtask
-@@ -1600,11 +1855,13 @@
+@@ -1600,11 +1913,13 @@
  
      reader_gap    = 10;
      cw_ready_mode = 1;
@@ -642,7 +733,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      end
      send_stream(0);
      send_stream(1);
-@@ -1622,6 +1879,7 @@
+@@ -1622,6 +1937,7 @@
        end
      end
      wait_drained(100.0, "errors");
@@ -650,7 +741,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
  
      // Almost-full during words outside a page
      for (int channel = 0; channel < 2; channel++) begin
-@@ -1633,11 +1891,18 @@
+@@ -1633,11 +1949,18 @@
      note($sformatf("words outside a page %0d and %0d", stray_words[0], stray_words[1]));
  
      counters_check(descriptor_count[0], descriptor_count[1], 0, 0, header_errors[0], header_errors[1]);
@@ -671,7 +762,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      all_buffers_free("at the end");
      note($sformatf("header errors %0d and %0d, descriptors %0d and %0d", header_errors[0], header_errors[1],
                     descriptor_count[0], descriptor_count[1]));
-@@ -1659,6 +1924,7 @@
+@@ -1659,6 +1982,7 @@
      power_up();
      table_load();
      probe_after_last = 1'b1;
@@ -679,7 +770,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
  
      // Both buffers of both channels ready, the next header waiting
      cw_ready_mode = 0;
-@@ -1719,8 +1985,10 @@
+@@ -1719,16 +2043,112 @@
      wait_accepted(other, 3, 10.0, "release with a header waiting");
      reader_hold[channel] = 1'b0;
      wait_drained(40.0, "back-pressure");
@@ -690,7 +781,109 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
    endtask
  
    // ------------------------------------------------------------------
-@@ -1745,12 +2013,13 @@
+   // Test: read port
+   // ------------------------------------------------------------------
+ 
++  // Each table write starts at an hclk edge, and the last read that frees
++  // a buffer follows it by meeting_delay core cycles. With meeting_early
++  // set, that hclk edge lies under half a period before a core edge.
++  localparam int MEETINGS = 6;
++
++  int meeting_delay [MEETINGS] = '{1, 1, 2, 2, 3, 3};
++  bit meeting_early [MEETINGS] = '{1, 0, 1, 0, 1, 0};
++
++  // The channel holds a page paused before its last block in one buffer
++  // and a later page in the other, and its next header waits. The last
++  // read, in cycle c, frees its buffer in cycle c+6, so the header claims
++  // it then and fetches its LLR set in cycle c+7. A table write reaches
++  // the table about nine core cycles after its first hclk edge, so with a
++  // delay near two the two requests meet.
++  task automatic write_at_fetch(int channel, int pages, int delay, bit early, int group, bit pause_next);
++    int          position;
++    read_job_t   job;
++    logic [7:0]  fetch_group;
++    logic [31:0] value;
++    real         lag;
++    string       what;
++
++    wait_accepted(channel, pages, 10.0, "table write at a set fetch");
++    wait_stalled(channel, 10.0, "table write at a set fetch");
++    position = -1;
++    while (position < 0) begin
++      foreach (job_queue[index]) begin
++        if (job_queue[index].channel == channel && job_queue[index].paused
++            && job_queue[index].issued == BLOCKS - 1) begin
++          position = index;
++        end
++      end
++      if (position < 0) begin
++        @(posedge core_clk);
++      end
++    end
++    if (expected_pages[channel].size() != 1) begin
++      fail($sformatf("channel %0d expects %0d pages, not only the waiting one", channel,
++                     expected_pages[channel].size()));
++      return;
++    end
++    job         = job_queue[position];
++    fetch_group = descriptor_group(channel, expected_pages[channel][0]);
++    value       = ~table_memory[fetch_group];
++    job_queue.delete(position);
++
++    // First hclk edge at the wanted lag
++    do begin
++      @(posedge hclk);
++      lag = core_edge_time + core_period - $realtime;
++    end while ((lag < core_period / 2.0) != early);
++    what = $sformatf("table write to group %0d at the set fetch of channel %0d group %0d (delay %0d, lag %0.2f ns)",
++                     group, channel, fetch_group, delay, lag);
++
++    // Write and release
++    ahb_list.delete();
++    ahb_list.push_back(transfer(1'b1, 12'(4 * group), value));
++    fork
++      ahb_run(1'b1);
++      begin
++        repeat (delay) @(posedge core_clk);
++        queue_read(channel, job.buffer, (job.offset + job.issued * job.stride) % BLOCKS, 1'b1, 1'b0, job.key);
++      end
++    join
++    if (!ahb_list[0].done || ahb_list[0].error) begin
++      fail({what, ": answered with ERROR"});
++    end
++    buffer_held[channel][job.buffer]    = 1'b0;
++    buffer_covered[channel][job.buffer] = 1'b1;
++    pages_read[channel]++;
++    if (pause_next) begin
++      next_pause_at[channel] = BLOCKS - 1;
++    end
++
++    // The write lands at its own group and the fetched group is unchanged
++    ahb_list.delete();
++    ahb_list.push_back(transfer(1'b0, 12'(4 * group), '0));
++    ahb_list.push_back(transfer(1'b0, 12'(4 * fetch_group), '0));
++    ahb_run();
++    if (!ahb_list[0].done || ahb_list[0].error || !ahb_list[1].done || ahb_list[1].error) begin
++      fail({what, ": read back with ERROR"});
++    end
++    if (ahb_list[0].data != value) begin
++      fail($sformatf("%s: group %0d reads %h, expected %h", what, group, ahb_list[0].data, value));
++    end
++    if (ahb_list[1].data != table_memory[fetch_group]) begin
++      fail($sformatf("%s: group %0d reads %h, expected %h", what, fetch_group, ahb_list[1].data,
++                     table_memory[fetch_group]));
++    end
++    table_memory[group] = value;
++  endtask
++
+   task automatic test_readport();
+     logic [1:0] states [2][2];
++    int         pages_before [2];
++    int         group;
+ 
+     load_scenario("basic");
+     power_up();
+@@ -1745,12 +2165,13 @@
        end
      end
      wait_core(20);
@@ -705,7 +898,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      reader_hold = '{1'b1, 1'b1};
      for (int channel = 0; channel < 2; channel++) begin
        for (int page = 0; page < page_first[channel].size(); page++) begin
-@@ -1767,6 +2036,7 @@
+@@ -1767,6 +2188,7 @@
      // Each release hands its buffer to the waiting header
      reader_hold = '{1'b0, 1'b0};
      wait_drained(40.0, "read port");
@@ -713,16 +906,51 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      coverage_check();
      counters_check(page_first[0].size(), page_first[1].size(), 0, 0, 0, 0);
      all_buffers_free("after every page was read");
-@@ -1779,7 +2049,7 @@
+@@ -1779,7 +2201,42 @@
        end
      end
      wait_core(20);
 -    register_check(STATUS_ADDRESS, 32'h10, 32'h1F, "STATUS after reads of released buffers");
 +    register_check(STATUS_ADDRESS, READ_ERROR | BEYOND_ERROR, STATUS_MASK, "STATUS after reads of released buffers");
++
++    // Table writes meet the LLR-set fetches of waiting headers. Each write
++    // goes to a group that no page uses, so a write steered to the fetched
++    // group changes both entries.
++    phy_gap     = '{0, 0};
++    reader_hold = '{1'b1, 1'b1};
++    for (int channel = 0; channel < 2; channel++) begin
++      pages_before[channel] = accepted[channel];
++      for (int page = 0; page < MEETINGS / 2 + 2; page++) begin
++        send_page(channel, page);
++      end
++    end
++    for (int channel = 0; channel < 2; channel++) begin
++      wait_accepted(channel, pages_before[channel] + 2, 10.0, "table writes at set fetches");
++    end
++    foreach (job_queue[index]) begin
++      job_queue[index].pause_at = BLOCKS - 1;
++    end
++    reader_hold = '{1'b0, 1'b0};
++    group       = GROUPS;
++    for (int meeting = 0; meeting < MEETINGS; meeting++) begin
++      group = unused_group(group);
++      write_at_fetch(meeting % 2, pages_before[meeting % 2] + 2 + meeting / 2, meeting_delay[meeting],
++                     meeting_early[meeting], group, meeting < MEETINGS - 2);
++    end
++
++    // Last pages read in full
++    for (int channel = 0; channel < 2; channel++) begin
++      while (!reads_paused(channel)) begin
++        @(posedge core_clk);
++      end
++      resume_reads(channel);
++    end
++    wait_drained(10.0, "table writes at set fetches");
++    all_buffers_free("after the table writes at set fetches");
    endtask
  
    // ------------------------------------------------------------------
-@@ -1825,7 +2095,7 @@
+@@ -1825,7 +2282,7 @@
      wait_flush_done(channel, 300.0, "channel reset");
      wait_accepted(channel, 2, 10.0, "page after the channel reset");
      register_check(DROP_COUNT_ADDRESS, 32'(1 << (16 * channel)), '1, "DROP_COUNT after a channel reset");
@@ -731,7 +959,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      expect_irq(1'b1, "after a dropped page");
      register_write(STATUS_ADDRESS, 32'(1 << channel));
      expect_irq(1'b0, "after STATUS was cleared");
-@@ -1850,7 +2120,7 @@
+@@ -1850,7 +2307,7 @@
        fail("ready buffers were not kept through a channel reset");
      end
      register_check(DROP_COUNT_ADDRESS, 32'(2 << (16 * channel)), '1, "DROP_COUNT after a stalled channel reset");
@@ -740,7 +968,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      expect_irq(1'b1, "after a page dropped while stalled");
      cw_ready_mode = 1;
      wait_drained(40.0, "channel reset");
-@@ -1868,6 +2138,7 @@
+@@ -1868,6 +2325,7 @@
        counters_check(12, 7, 0, 6, 0, 0);
      end
      all_buffers_free("at the end");
@@ -748,7 +976,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
    endtask
  
    // The slow page is complete at the pins while its last segments still
-@@ -1911,7 +2182,7 @@
+@@ -1911,7 +2369,7 @@
      wait_accepted(channel, mark + 1, 10.0, "page after a reset with two pages");
      register_check(DROP_COUNT_ADDRESS, 32'((drops_before + 2) << (16 * channel)), '1,
                     "DROP_COUNT after a reset with two pages");
@@ -757,7 +985,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      register_write(STATUS_ADDRESS, 32'(1 << channel));
    endtask
  
-@@ -1926,12 +2197,13 @@
+@@ -1926,12 +2384,13 @@
      load_scenario("reset");
      power_up();
      table_load();
@@ -772,7 +1000,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      for (int page = 0; page < 6; page++) begin
        send_page(0, page);
        send_page(1, page + 1);
-@@ -1939,8 +2211,11 @@
+@@ -1939,8 +2398,11 @@
      while (words_sent[0] < longint'(page_first[0][2] + page_words(0, 2) / 2)) begin
        @(posedge core_clk);
      end
@@ -785,7 +1013,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
        begin
          cw_ready_mode = 1;
          @(negedge core_rst_n);
-@@ -1949,19 +2224,23 @@
+@@ -1949,19 +2411,23 @@
          expect_bus_error(1'b0, 12'(4 * group), HSIZE_WORD, "table read during a core reset");
          expect_bus_error(1'b1, 12'(4 * group), HSIZE_WORD, "table write during a core reset");
          expect_bus_error(1'b0, STATUS_ADDRESS, HSIZE_WORD, "STATUS read during a core reset");
@@ -812,7 +1040,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
  
      // Reset with channel 0 stopped by almost-full after its allowance
      cw_ready_mode       = 0;
-@@ -1976,7 +2255,7 @@
+@@ -1976,7 +2442,7 @@
      words = words_sent[0];
      send_page(0, 5);
      cw_ready_mode = 1;
@@ -821,7 +1049,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      wait_flush_done(0, 300.0, "stalled core reset");
      if (flush_done_words[0] != words) begin
        fail("almost-full fell only after the PHY sent a word");
-@@ -1985,6 +2264,7 @@
+@@ -1985,6 +2451,7 @@
      wait_drained(40.0, "after a stalled core reset");
      counters_check(accepted_since_mark(0), accepted_since_mark(1), 0, 0, 0, 0);
      all_buffers_free("at the end");
@@ -829,7 +1057,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      if (accepted_since_mark(0) == 0) begin
        fail("no page on channel 0 after the stalled core reset");
      end
-@@ -2007,10 +2287,10 @@
+@@ -2007,10 +2474,10 @@
      group   = unused_group();
      written = ~table_memory[group];
  
@@ -844,7 +1072,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
  
      for (int page = 0; page < 5; page++) begin
        send_page(0, page);
-@@ -2034,16 +2314,24 @@
+@@ -2034,16 +2501,24 @@
      end else if (ahb_list[0].data != written) begin
        fail($sformatf("table write cut by the AHB reset left %h, expected %h", ahb_list[0].data, written));
      end
@@ -874,7 +1102,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      // Resets at other points of the access may lose the write, never corrupt it
      other_group = unused_group(group);
      previous    = table_memory[other_group];
-@@ -2063,8 +2351,10 @@
+@@ -2063,8 +2538,10 @@
      register_write(12'(4 * other_group), table_memory[other_group]);
  
      wait_drained(40.0, "AHB reset");
@@ -885,7 +1113,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      register_check(12'(4 * group), written, '1, "table entry after the AHB reset");
    endtask
  
-@@ -2107,7 +2397,7 @@
+@@ -2107,7 +2584,7 @@
      lanes = int'(value[7:0]);
      load_scenario($sformatf("workload_l%0d", lanes));
      table_load();
@@ -894,7 +1122,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
  
      read_stride   = 1;
      cw_ready_mode = 1;
-@@ -2143,7 +2433,7 @@
+@@ -2143,7 +2620,7 @@
      wait_drained(40.0, "workload");
      coverage_check();
      counters_check(WORKLOAD_PASSES * descriptor_count[0], WORKLOAD_PASSES * descriptor_count[1], 0, 0, 0, 0);
@@ -903,7 +1131,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      all_buffers_free("at the end");
    endtask
  
-@@ -2167,7 +2457,7 @@
+@@ -2167,7 +2644,7 @@
      lanes = int'(value[7:0]);
      load_scenario($sformatf("long_segments_l%0d", lanes));
      table_load();
@@ -912,7 +1140,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
  
      cw_ready_mode = 1;
      for (int pass = 0; pass < LONG_PASSES; pass++) begin
-@@ -2200,7 +2490,7 @@
+@@ -2200,7 +2677,7 @@
      wait_drained(40.0, "long segments");
      coverage_check();
      counters_check(LONG_PASSES * descriptor_count[0], LONG_PASSES * descriptor_count[1], 0, 0, 0, 0);
@@ -921,7 +1149,7 @@ diff -ruN base/tb/kerikeri_llr_tb.sv src/tb/kerikeri_llr_tb.sv
      all_buffers_free("at the end");
    endtask
  
-@@ -2228,8 +2518,8 @@
+@@ -2228,8 +2705,8 @@
        "reset_ahb":     test_reset_ahb();
        default:         fail({"unknown test ", test_name});
      endcase
@@ -944,116 +1172,3 @@ diff -ruN base/model/kerikeri_model.py src/model/kerikeri_model.py
      hard = planes[0][block]
      soft1 = planes[1][block]
      soft2 = planes[2][block]
-@@ -650,6 +652,112 @@
- 
- 
- # ------------------------------------------------------------------
-+# Read port and registers
-+# ------------------------------------------------------------------
-+
-+ID_MARK      = 0x4B4C
-+ID_VERSION   = 2
-+BLOCK_FIELD  = 512
-+READ_LATENCY = 5
-+LAST_BLOCKED = 4
-+
-+STATUS_READ_ERROR = 1 << 4
-+STATUS_BEYOND     = 1 << 5
-+STATUS_BITS       = 0x3F
-+IRQ_ENABLE_BITS   = 0x3F
-+
-+FREE, FILLING, READY, READING = range(4)
-+
-+
-+def identity(lanes):
-+    return (ID_MARK << 16) | (ID_VERSION << 8) | lanes
-+
-+
-+class ReadPort:
-+    """Buffer states, releases and read status as the read port sees them.
-+
-+    Buffer n is buffer `buf` of channel `chan` with n = 2 * chan + buf.
-+    Cycles are those of the requests, one request at most in each.
-+    """
-+
-+    def __init__(self):
-+        self.state = [FREE] * 4
-+        self.planes = [None] * 4
-+        self.llr_set = [0] * 4
-+        self.offered = [False] * 4
-+        self.held = [False] * 4
-+        self.blocked_until = [-1] * 4
-+        self.releases = []
-+        self.status = 0
-+
-+    def claim(self, buffer):
-+        self.state[buffer] = FILLING
-+
-+    def complete(self, buffer, planes, llr_set):
-+        """The page is in the buffer. `planes` is None where its cells are undefined."""
-+        self.state[buffer] = READY
-+        self.planes[buffer] = planes
-+        self.llr_set[buffer] = llr_set
-+        self.offered[buffer] = True
-+
-+    def accept(self, buffer):
-+        self.offered[buffer] = False
-+        if self.held[buffer]:
-+            self.held[buffer] = False
-+            self.state[buffer] = FREE
-+
-+    def settle(self, cycle):
-+        for due, buffer in list(self.releases):
-+            if due > cycle:
-+                continue
-+            self.releases.remove((due, buffer))
-+            if self.offered[buffer]:
-+                self.held[buffer] = True
-+            else:
-+                self.state[buffer] = FREE
-+
-+    def readable(self, buffer, cycle):
-+        return self.state[buffer] in (READY, READING) and cycle > self.blocked_until[buffer]
-+
-+    def request(self, cycle, chan, buf, block, last=False):
-+        """Beat of the request, 0 when it is refused, None when undefined."""
-+        if not 0 <= block < BLOCK_FIELD:
-+            raise ValueError("block %d does not fit llr_req_block" % block)
-+        self.settle(cycle)
-+        buffer = 2 * chan + buf
-+        readable = self.readable(buffer, cycle)
-+
-+        # Every llr_req_last blocks its buffer, even from a refused request
-+        if last:
-+            self.blocked_until[buffer] = cycle + LAST_BLOCKED
-+        if not readable:
-+            self.status |= STATUS_READ_ERROR
-+        if block >= PLANE_WORDS:
-+            self.status |= STATUS_BEYOND
-+        if not readable or block >= PLANE_WORDS:
-+            return 0
-+
-+        self.state[buffer] = READING
-+        if last:
-+            self.releases.append((cycle + READ_LATENCY + 1, buffer))
-+        if self.planes[buffer] is None:
-+            return None
-+        return llr_beat(self.planes[buffer], block, self.llr_set[buffer])
-+
-+    def write_status(self, value):
-+        self.status &= ~(value & STATUS_BITS)
-+
-+    def irq(self, enable):
-+        return bool(self.status & enable & IRQ_ENABLE_BITS)
-+
-+    def buffer_state(self):
-+        return sum(state << (2 * buffer) for buffer, state in enumerate(self.state))
-+
-+    def core_reset(self):
-+        self.__init__()
-+
-+
-+# ------------------------------------------------------------------
- # Throughput estimate
- # ------------------------------------------------------------------
- 
