@@ -90,10 +90,12 @@ final:     $(FINAL_GDS)
 
 # A stage reruns when the hash of its inputs or settings changes, never
 # for a date alone. The stamp is rewritten only when its content moves.
+# The new stamp has a name of its own in each shell, since the release's
+# checks and the ECO's stages run in two makes that test the same stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 # Runs one tool with its log and elapsed time in the stage folder

@@ -238,6 +238,20 @@ The east and north delays count there from the clock edge at the pin,
 while the specification counts them from the mean arrival at the block's
 registers, which is later by the clock insertion of the model.
 
+6.1 Revision 2
+--------------
+
+Revision 2 is an ECO on release 1.2's database (specification, section
+11) that keeps its outline, pins, pin order, ports, placement and clock
+tree. ``make signoff`` writes its views into ``eco1/views/`` under the
+build folder, by the same target. The controller top must take again the
+GDS, the DEF and database, both netlists, the SPEF and the five timing
+models, and must time the block again flat or on the new models. The
+abstract of revision 2 equals release 1.2's line for line (``make
+abstract-compare``), and the constraints at the ports are the same files,
+so the top's floorplan, pin routing and constraints stand. Software tells
+the revisions apart by ``ID[15:8]`` (interface specification, section 4).
+
 7 Hold buffers
 ==============
 

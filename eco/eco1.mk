@@ -148,11 +148,11 @@ reset-sim-eco1: $(ECO1_GDS)
 
 # Pins and outline are frozen, so revision 2's abstract must equal the
 # release's, line for line
-abstract-compare: $(ECO1)/views/$(TOP).lef build/views/$(TOP).lef
-	@if cmp -s build/views/$(TOP).lef $(ECO1)/views/$(TOP).lef; then \
-	  echo "abstract-compare: PASS, $(ECO1)/views/$(TOP).lef equals build/views/$(TOP).lef"; \
+abstract-compare: $(ECO1)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef
+	@if cmp -s $(BUILD)/views/$(TOP).lef $(ECO1)/views/$(TOP).lef; then \
+	  echo "abstract-compare: PASS, $(ECO1)/views/$(TOP).lef equals $(BUILD)/views/$(TOP).lef"; \
 	else \
-	  diff build/views/$(TOP).lef $(ECO1)/views/$(TOP).lef | head -20; \
+	  diff $(BUILD)/views/$(TOP).lef $(ECO1)/views/$(TOP).lef | head -20; \
 	  echo "abstract-compare: FAIL, the abstracts differ"; exit 1; \
 	fi
 
@@ -175,3 +175,11 @@ CI_STEPS += bench-eco1
 
 bench-eco1: $(ECO1)/design.json
 	signoff run signoff/$(TOP)_eco1.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff-eco1-bench
+
+# Pictures of revision 2's final database for its run record, the added
+# cells highlighted in the second pair. Highlights need the GUI, which
+# runs off screen and leaves by the script's exit.
+.PHONY: eco1-images
+eco1-images: $(ECO1_FINAL)
+	env CHECK_DB=$(ECO1_FINAL) ECO1_CHANGES=$(ECO1)/edit/changes.txt IMAGE_DIR=runs QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -threads $(ECO1_THREADS) eco/eco1_images.tcl
