@@ -344,11 +344,13 @@ def main():
         return None
 
     def port_source(port):
-        """An input port's net, or the output of the port buffer that is
-        its only load, so that no new load lands on the port itself."""
+        """An input port's net, or the output of the buffer or delay cell
+        that is its only load, so that no new load lands on the port
+        itself (a hold delay cell stands at some ports, ahead of their
+        port buffer)."""
         net = database.port_nets[port]
         loads = database.loads.get(net, [])
-        if len(loads) == 1 and loads[0][0] and re.match(r"^BUF", database.masters[loads[0][0]]):
+        if len(loads) == 1 and loads[0][0] and re.match(r"^(BUF|HB)", database.masters[loads[0][0]]):
             buffer = loads[0][0]
             for pin, (direction, out) in database.pins[buffer].items():
                 if direction == "OUTPUT":

@@ -38,7 +38,7 @@ if {[llength $pins] == 0} {
 set worst [dict create]
 foreach corner $corners {
   foreach path [find_timing_paths -to $pins -path_delay min -scenes $corner -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN_PS)] {
+                  -endpoint_path_count 1 -slack_max $::env(HOLD_REPORT_MARGIN_PS)] {
     set pin   [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
     if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0]} {
@@ -65,4 +65,4 @@ dict for {pin entry} $worst {
   puts [format "hold_report: %s %.1f ps at %s" $pin {*}$entry]
 }
 close $file
-puts "hold_report: [llength $pins] pins read, [dict size $worst] under $::env(HOLD_MARGIN_PS) ps"
+puts "hold_report: [llength $pins] pins read, [dict size $worst] under $::env(HOLD_REPORT_MARGIN_PS) ps"

@@ -9,6 +9,9 @@ buffers per channel and serves the LDPC decoder's read port with one
 256-bit beat of 4-bit LLRs per cycle, five cycles after each request. It is
 one flat level, `kerikeri_llr`, in ASAP7 with `core_clk` at 1.0 GHz, 19
 SRAM macros and about 63,000 cells, on a 177.12 x 265.68 um outline.
+Revision 2 of the block, which answers a read of a block beyond the
+codeword as an error (interface specification, section 2.1), is made as an
+ECO on release 1.2's routed database.
 
 ![Routed kerikeri_llr, run 28](runs/routed_small.png)
 
@@ -92,6 +95,76 @@ derate, so those figures are estimates, as are SRAM power and IR drop.
 `make port-latency` ran in run 28's `make signoff`; the integration
 notes give its figures.
 
+## Revision 2
+
+Revision 2 answers a read of a block beyond 287 with a valid zero beat,
+sets `STATUS[5]` and reads 2 in the version field of `ID` (interface
+specification, sections 2.1 and 4). Release 1.2's database was frozen,
+so the change is an ECO on run 28's final database. Release 1.2's RTL,
+testbench, constraints and flow stay as they are, and `make` still
+rebuilds its database. `eco/revision2.patch` changes the RTL, the model
+and the testbench in a copy under `build/eco1/`, and the ECO's stages
+copy the changed register cones into the routed database (specification,
+section 11). The ECO has its own sign-off configuration,
+`signoff/kerikeri_llr_eco1.toml`, with the release's limits and a frozen
+table.
+
+Run E1 built the ECO on run 28's build folder with the scripts of commit
+8098caf (record of run E1). Its sign-off run, `signoff run
+signoff/kerikeri_llr_eco1.toml`, gave `SIGNOFF FAIL kerikeri_llr_eco1: 28 passed; failed: electrical, record`, with `frozen`, `equiv` (against the patched netlist), `rtl`, `gatesim`, `bench`, `mutants`, `slack`, `drc` and `lvs` among the passes, and the `record` failure only because the configuration has no rows yet. Two checks
+failed, and both are mended in the scripts that followed E1, which have
+not yet built a database:
+
+- `electrical` (port buffers): the copied cones took `haddr[3]` and
+  `hwdata[5]` from the port nets, whose only load in release 1.2 is a
+  hold delay cell and not a buffer. The cone script now follows a delay
+  cell at a port as it follows a buffer.
+- `check_hold_buffers` (hold names): the ECO's 9 delay cells were named
+  `eco1_hold_*`, so the check, which finds hold buffers by the name
+  `holdN`, did not count them. They are now named `holdN`.
+
+Release 1.3 is not yet recorded: neither a candidate that passes nor the
+release run from a fresh clone has been made, and `runs/signoff.csv` has
+no rows for the ECO's configuration yet. **Revision 2 is not signed
+off.**
+
+The table gives revision 2's figures beside release 1.2's; sign-off's
+unless a project check is named.
+
+| Target | Limit | Release 1.2 (run 28, 882c6e5) | Revision 2 (run E1, 8098caf) | State |
+|---|---|---|---|---|
+| Setup at SS, `func` | 0 ps | +16.8 ps | +18.1 ps | met |
+| Hold at SS, TT, FF, `func` | 0 ps | +18.0, +11.6, +3.6 ps | +18.0, +7.3, +3.4 ps | met |
+| Hold at SS, TT, FF, `shift` | 0 ps | +24.8, +15.0, +3.6 ps | +24.8, +15.0, +3.4 ps | met |
+| Slew, capacitance | Liberty's | worst 319.9 ps at SS | worst 318.5 ps at SS (`_101578_/A2`, the same net behind the ECO's buffer) | met |
+| Port buffers | a buffer at each switching port | 0 ports without | `haddr[3]`, `hwdata[5]` without | missed, mended in the scripts, not rebuilt |
+| Skew, insertion of `core_clk` (`check_clocks`) | 80 ps, 350 ps | 73.2/309.8, 63.3/244.6, 60.2/208.8 ps at SS, TT, FF | 74.7/314.1, 64.7/248.0, 61.4/211.6 ps | met |
+| Hold buffers (`check_hold_buffers`) | under 10% of cell area | 2,154, 219.55 um2, 2.02% | 2,154 counted, 219.55 um2, 2.02%; the ECO's 9 delay cells not counted (misnamed) | missed on naming, mended in the scripts, not rebuilt |
+| Scan chains (`check_scan`, `scan-shift`) | 16 within 5%, lockups, pairs adjacent | 806 to 807, 3 lockups, 46 pairs | 806 to 809, 3 lockups, 47 pairs | met; `scan-shift` passes (16 chains, 1,618 cycles); `reset-sim-eco1` passes (7 outputs known) |
+| SLVT share, flavours (`check_vt`) | 28% | 0.23% | 0.23% | met |
+| M7 corridors, routing (`check_routing`) | no wire inside | 0 | 0 shapes inside | met |
+| Floorplan, port latency, timing models, views | pass | pass | pass (`check_floorplan`, `port-latency`, `check_timing_model`, `views`) | met |
+| Abstract against release 1.2's (`abstract-compare`) | equal | - | equal, line for line | met |
+| Power, leakage | none | 77.76 mW, 2.544 mW | 77.78 mW, 2.544 mW | reported |
+| Static IR drop | 2% per rail | 1.08% | 1.08% | met |
+| Routing, DRC, LVS | clean | pass | pass, 0 router violations | met |
+| Testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 runs; 97.68% lines, 97.57% branches; 30 and 18 | 12 runs of the patched bench; 97.69%, 97.57%; 30 and 18 | met |
+| Equivalence, gate-level | pass | pass | pass against the patched netlist | met |
+
+What the ECO changed on run 28's final database, from the sign-off's
+`frozen` check and the ECO's logs of run E1:
+
+| Figure | Bound | Run E1 |
+|---|---|---|
+| Cells added | 110 | 74: 59 of the new cones, 5 registers, 9 delay cells, 1 slew buffer |
+| Cells removed | 43 | 43, left without loads by the new cones |
+| Cells moved, resized | 0 | 0, 0 |
+| Nets routed again | 354 | 261 |
+| Cell area | - | 10,866.7 um2 against 10,863.1 (+3.5) |
+| Power | - | 77.78 mW against 77.76 |
+| Setup at SS | - | +18.1 ps against +16.8 |
+| Route stage | - | 6,983 s, three detailed routes of 31 to 35 minutes |
+
 ## RTL freeze
 
 The RTL is frozen at its state of commit 3696e5d, unchanged since then and
@@ -105,6 +178,7 @@ in its commit.
 |---|---|---|---|
 | 1.0 | 5fe99c7 | 25, `make signoff` from an empty build folder, 13,953 s on 8 threads | `SIGNOFF PASS kerikeri_llr: 28 passed`; 12 of 13 project steps pass, `check_clocks` fails on `core_clk`; not signed off |
 | 1.1 | 59a5d17, record f165d71 | 27, `make signoff` from an empty build folder, 15,646 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.0's figures); 12 of 12 project checks pass; after the record's renewal, `--release`: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) |
+| 1.3 | - | - | Not made: revision 2's first ECO run (E1, scripts of 8098caf, on run 28's build) failed `electrical` and `check_hold_buffers`, mended in the scripts since; no candidate has passed and no release run from a fresh clone has been made |
 | 1.2 | 882c6e5, record 2ebdbfc | 28, `make signoff` from an empty build folder, 16,114 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.1's figures); 12 of 12 project checks pass; after the record's renewal, `--release` on run 28's build: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run). Release 1.1's procedure, with one full run: the release run is run 28 itself, and the record's renewal and the `--release` run judged its build |
 
 Run 26 (commit 15e295d), the first attempt at release 1.1, stopped in
@@ -117,6 +191,27 @@ signoff` once on a fresh clone with an empty build folder and an empty
 home folder. Every figure in the table of targets comes from run 28.
 
 ## Open items
+
+- Revision 2 is not signed off (section Revision 2). Its next run must
+  rebuild the ECO with the mended scripts, renew `runs/signoff.csv` for
+  `kerikeri_llr_eco1` with `--record`, and then make release 1.3's run:
+  `make signoff` from a fresh clone. That run rebuilds release 1.2 and
+  the ECO and must fit in about five and a half hours; run 28 took 4 h 29
+  min for the release alone, and E1's route stage 1 h 56 min in three
+  rounds, which the late-round hold rule should cut to one or two. The
+  ECO's detailed route takes about 31 GB, so it must not meet the
+  release's own route.
+- The ECO's cone script compares the netlists by simulation and falls
+  back to structure for nearly constant nets, so `enable_write`, whose
+  function is unchanged, was copied needlessly (4 cells). Only the
+  equivalence check proves the edit.
+- A bank read enable left on for a request beyond the codeword shows at
+  no port: a hand mutant that drops the range term from the read enables
+  alone survives the bench (design review R32).
+- The `core_clk` tree's arrivals rose by 2 to 4 ps in the ECO (skew 74.7
+  ps at SS against 73.2): its detailed routes moved the trunk's wire at
+  the clock multiplexer (run E1 record). Hold at TT in `func` fell from
+  11.6 to 7.3 ps.
 
 - Hold is at its thinnest at FF: +3.6 ps in both modes on the scan hop
   from `g_channel[0].u_crossbar.bank_wr_data[46]` to
@@ -181,6 +276,7 @@ home folder. Every figure in the table of targets comes from run 28.
 | `flow/` | Tcl flow library, one script per stage, settings in `config.mk`, own checks, trials in `flow/trials/` |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes, design review |
+| `eco/` | Revision 2: the patch to RTL, model and testbench, the ECO's stages and their make rules |
 | `runs/` | Runs table, run records, layout pictures |
 
 ## Building and testing
@@ -200,8 +296,10 @@ It runs `signoff run signoff/kerikeri_llr.toml --only
 lock,design,bench,coverage,mutants`, the lane and ingress unit tests, the
 four-state reset simulation, the flow through placement, the project's
 floorplan, reset-net and threshold-voltage checks, the scan stitch with its
-check, and `signoff run --early` on the stitched database. It ends with a
-line counting the steps passed and failed, and takes about 10 minutes.
+check, `signoff run --early` on the stitched database, and the patched
+bench of revision 2 with its coverage and mutants (`make bench-eco1`,
+which applies the patch first). It ends with a line counting the steps
+passed and failed, and takes about 15 minutes.
 `.ci/run` installs what it needs and calls it.
 
 The stages are `make synth`, `scan`, `floorplan`, `place`, `stitch`, `cts`,
@@ -231,6 +329,17 @@ alone. The detailed router takes about 32 GB: run no second route beside
 it on a machine of 47 GB. `make
 power-sources` writes the IR-drop feed points, one per rail every 50 um on
 the M9 straps, into `signoff/kerikeri_llr.power.toml`.
+
+Since revision 2, `make signoff` runs release 1.2's sign-off and project
+checks (`make signoff-release`, log `build/signoff-release.log`) beside
+the ECO's stages and their checks (`make signoff-eco1`, log
+`build/signoff-eco1.log`), and compares the two abstracts at the end
+(`make abstract-compare`). The ECO's stages are `make eco1-src`,
+`eco1-synth`, `eco1-edit`, `eco1-route` and `eco1-final`, under
+`build/eco1/`; `make eco1-frozen` copies the edit stage's frozen table into
+`signoff/kerikeri_llr_eco1.frozen.toml`, and `make
+eco1-bench-release-rtl` runs the patched bench on release 1.2's RTL,
+where it must fail.
 
 `make layout-image` writes the routed pictures in `runs/` from the final
 database. `make balance-trial` delays the early `core_clk` subtrees of a
