@@ -111,9 +111,10 @@ table.
 
 Run E1 built the ECO on run 28's build folder with the scripts of commit
 8098caf (record of run E1). Its sign-off run, `signoff run
-signoff/kerikeri_llr_eco1.toml`, gave `SIGNOFF FAIL kerikeri_llr_eco1: 28 passed; failed: electrical, record`, with `frozen`, `equiv` (against the patched netlist), `rtl`, `gatesim`, `bench`, `mutants`, `slack`, `drc` and `lvs` among the passes, and the `record` failure only because the configuration has no rows yet. Two checks
-failed, and both are mended in the scripts that followed E1, which have
-not yet built a database:
+signoff/kerikeri_llr_eco1.toml`, gave `SIGNOFF FAIL kerikeri_llr_eco1: 28 passed; failed: electrical, record`, with `frozen`, `equiv` (against the patched netlist), `rtl`, `gatesim`, `bench`, `mutants`, `slack`, `drc` and `lvs` among the passes, and the `record` failure only because the configuration has no rows yet.
+Besides `record`, two checks missed, one of the sign-off's and one of the
+project's, and both are mended in the scripts that followed E1, which
+have not yet built a database:
 
 - `electrical` (port buffers): the copied cones took `haddr[3]` and
   `hwdata[5]` from the port nets, whose only load in release 1.2 is a
