@@ -71,7 +71,7 @@ $(ECO1_NETLIST): $(ECO1)/synth/inputs.sha256
 # to the final database
 $(ECO1)/edit/inputs.sha256: $(NETLIST) $(ECO1_NETLIST) $(FINAL_DB) FORCE
 	$(call stamp,$(NETLIST) $(ECO1_NETLIST) $(FINAL_DB) $(BUILD)/cts/scan_chains.txt eco/dump_connectivity.tcl eco/cones.py \
-	  eco/eco1_edit.tcl flow/lib/common.tcl flow/lib/eco.tcl,$(TOOLS) $(LIBS_SS))
+	  eco/eco1_edit.tcl eco/eco_lib.tcl flow/lib/common.tcl flow/lib/eco.tcl,$(TOOLS) $(LIBS_SS))
 
 $(ECO1_EDIT): $(ECO1)/edit/inputs.sha256
 	$(call run,env DUMP_NETLIST=$(NETLIST) DUMP_OUT=$(@D)/release.conn $(ECO1_OPENROAD) eco/dump_connectivity.tcl,dump_release)
@@ -93,7 +93,7 @@ eco1-frozen: $(ECO1_EDIT)
 # ------------------------------------------------------------------
 
 $(ECO1)/eco_wire/inputs.sha256: $(ECO1_EDIT) FORCE
-	$(call stamp,$(ECO1_EDIT) $(BUILD)/eco_wire/$(TOP).spef $(SDC) $(SHIFT_SDC) eco/eco1_route.tcl eco/hold_report.tcl eco/spef_without.py \
+	$(call stamp,$(ECO1_EDIT) $(BUILD)/eco_wire/$(TOP).spef $(SDC) $(SHIFT_SDC) eco/eco1_route.tcl eco/eco_lib.tcl eco/hold_report.tcl eco/spef_without.py \
 	  flow/extract.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/eco.tcl,\
 	  $(TOOLS) ECO1_ROUNDS=$(ECO1_ROUNDS) ECO1_LATE_HOLD_MARGIN_PS=$(ECO1_LATE_HOLD_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SLEW_BUFFER=$(SLEW_BUFFER) \
 	  $(foreach setting,$(ROUTE_SETTINGS),$(setting)=$($(setting))))

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 source [file join [file dirname [info script]] .. flow lib eco.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
@@ -218,24 +219,6 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-proc legalize_only {changed} {
-  set names [dict create]
-  foreach inst $changed {
-    dict set names [$inst getName] 1
-  }
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {![dict exists $names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
 legalize_only $new_insts
 log_elapsed "new cells placed"
 

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 source [file join [file dirname [info script]] .. flow lib timing.tcl]
 source [file join [file dirname [info script]] .. flow lib eco.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 set eco_dir  [file dirname [info script]]
 set flow_dir [file join $eco_dir .. flow]
 
@@ -213,28 +214,13 @@ proc mend_slew {violators round} {
   return $added
 }
 
-proc legalize_only {changed} {
-  set names [dict create]
-  foreach inst $changed {
-    dict set names [$inst getName] 1
-  }
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {![dict exists $names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
 # ------------------------------------------------------------------
 # Incremental route
 # ------------------------------------------------------------------
+
+# The release's wire ECO (flow/eco_wire.tcl) is frozen with release 1.2,
+# so its route procedures are repeated here rather than moved to a
+# shared file, which would change the release's stage inputs.
 
 proc router_violations {} {
   set violations {}
