@@ -330,8 +330,10 @@ TT fell to 7.3 ps; its path was not read.
 - The mended cone and route scripts (port sources through delay cells,
   delay cells named ``holdN``, rounds after the first mending only
   negative hold) have not built a database. Run on E1's dumps, the cone
-  script changes only the three port loads; the route stage was run to
-  its first insertion and stopped there.
+  script changes only the three port loads, and the edit stage then
+  writes the same frozen table; the route stage was run on that edit to
+  the start of its first detailed route (8 delay cells, then
+  legalization) and stopped there.
 - ``runs/signoff.csv`` has no rows for the ECO's configuration; release
   1.3's run has not been made.
 - The hold at TT (7.3 ps) and the hclk input hold at FF (17.0 ps, through
