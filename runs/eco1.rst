@@ -332,7 +332,7 @@ TT fell to 7.3 ps; its path was not read.
   negative hold) have not built a database. Run on E1's dumps, the cone
   script changes only the three port loads, and the edit stage then
   writes the same frozen table; the route stage was run on that edit to
-  the start of its first detailed route (8 delay cells, then
+  the start of its first detailed route (6 delay cells, then
   legalization) and stopped there.
 - ``runs/signoff.csv`` has no rows for the ECO's configuration; release
   1.3's run has not been made.
