@@ -61,22 +61,17 @@ def read_functions(paths, masters):
     return functions
 
 
-class Simulator:
-    """Values of every net over WIDTH random patterns."""
+class ConeValues:
+    """A value for every net, built from its driver's inputs down to the
+    leaves of its cone (ports, registers, macros), without recursion.
+    The subclasses say what a leaf, an undriven net and a gate give."""
 
-    def __init__(self, netlist, key_of, functions):
+    def __init__(self, netlist, key_of):
         self.netlist = netlist
         self.key_of = key_of
-        self.functions = functions
         self.memo = {}
 
-    @staticmethod
-    def leaf(key):
-        return random.Random(hashlib.sha1(repr(key).encode()).digest()).getrandbits(WIDTH)
-
     def of(self, net):
-        if net in self.memo:
-            return self.memo[net]
         stack = [net]
         while stack:
             current = stack[-1]
@@ -85,7 +80,7 @@ class Simulator:
                 continue
             driver = self.netlist.driver.get(current)
             if driver is None:
-                self.memo[current] = 0
+                self.memo[current] = self.undriven(current)
                 stack.pop()
                 continue
             inst, pin = driver
@@ -97,19 +92,37 @@ class Simulator:
                 self.memo[current] = self.leaf(("REG", self.key_of(inst), pin))
                 stack.pop()
                 continue
-            inputs = {p: n for p, (d, n) in self.netlist.pins[inst].items() if d != "OUTPUT"}
-            missing = [n for n in inputs.values() if n not in self.memo]
+            inputs = sorted((p, n) for p, (d, n) in self.netlist.pins[inst].items() if d != "OUTPUT")
+            missing = [n for _, n in inputs if n not in self.memo]
             if missing:
+                if len(stack) > 200000:
+                    raise SystemExit(f"combinational loop near {current}")
                 stack.extend(missing)
                 continue
-            master = self.netlist.masters[inst]
-            function = self.functions.get((master, pin))
-            if function is None:
-                raise SystemExit(f"no function for {master}/{pin}")
-            values = {p: self.memo[n] for p, n in inputs.items()}
-            self.memo[current] = eval(function, {"__builtins__": {}}, values) & MASK
+            self.memo[current] = self.gate(inst, pin, [(p, self.memo[n]) for p, n in inputs])
             stack.pop()
         return self.memo[net]
+
+
+class Simulator(ConeValues):
+    """Values of every net over WIDTH random patterns."""
+
+    def __init__(self, netlist, key_of, functions):
+        super().__init__(netlist, key_of)
+        self.functions = functions
+
+    def undriven(self, net):
+        return 0
+
+    def leaf(self, key):
+        return random.Random(hashlib.sha1(repr(key).encode()).digest()).getrandbits(WIDTH)
+
+    def gate(self, inst, pin, values):
+        master = self.netlist.masters[inst]
+        function = self.functions.get((master, pin))
+        if function is None:
+            raise SystemExit(f"no function for {master}/{pin}")
+        return eval(function, {"__builtins__": {}}, dict(values)) & MASK
 
 
 def sparse(value):
@@ -120,7 +133,6 @@ def sparse(value):
 class Netlist:
     def __init__(self, path):
         self.masters = {}
-        self.location = {}
         self.pins = collections.defaultdict(dict)
         self.driver = {}
         self.loads = collections.defaultdict(list)
@@ -133,7 +145,6 @@ class Netlist:
                 if kind == "I":
                     inst = rest[0]
                     self.masters[inst] = rest[1]
-                    self.location[inst] = (int(rest[2]), int(rest[3]))
                 elif kind == "P":
                     pin, direction, net = rest
                     self.pins[inst][pin] = (direction, net)
@@ -164,46 +175,17 @@ def register_key(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
-class Signatures:
-    def __init__(self, netlist, key_of):
-        self.netlist = netlist
-        self.key_of = key_of
-        self.memo = {}
+class Signatures(ConeValues):
+    """A digest of every net's cone by structure: masters, pins and leaves."""
 
-    def of(self, net):
-        if net in self.memo:
-            return self.memo[net]
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.memo:
-                stack.pop()
-                continue
-            driver = self.netlist.driver.get(current)
-            if driver is None:
-                self.memo[current] = self.digest(("UNDRIVEN", current))
-                stack.pop()
-                continue
-            inst, pin = driver
-            if inst == "":
-                self.memo[current] = self.digest(("PORT", pin))
-                stack.pop()
-                continue
-            if self.netlist.is_sequential(inst):
-                self.memo[current] = self.digest(("REG", self.key_of(inst), pin))
-                stack.pop()
-                continue
-            inputs = sorted((p, n) for p, (d, n) in self.netlist.pins[inst].items() if d != "OUTPUT")
-            missing = [n for _, n in inputs if n not in self.memo]
-            if missing:
-                if len(stack) > 200000:
-                    raise SystemExit(f"combinational loop near {current}")
-                stack.extend(missing)
-                continue
-            parts = [self.netlist.masters[inst], pin] + [(p, self.memo[n]) for p, n in inputs]
-            self.memo[current] = self.digest(tuple(parts))
-            stack.pop()
-        return self.memo[net]
+    def undriven(self, net):
+        return self.digest(("UNDRIVEN", net))
+
+    def leaf(self, key):
+        return self.digest(key)
+
+    def gate(self, inst, pin, values):
+        return self.digest(tuple([self.netlist.masters[inst], pin] + values))
 
     @staticmethod
     def digest(value):
