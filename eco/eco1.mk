@@ -128,16 +128,24 @@ $(ECO1_GDS): $(ECO1_FINAL)
 ECO1_CHECKS := CHECK_DB=$(ECO1_FINAL) CHECK_SPEF=$(ECO1)/eco_wire/$(TOP).spef \
                SCAN_CHECK_DB=$(ECO1_FINAL) SCAN_NETLIST=$(ECO1)/final/$(TOP).v SCAN_CHAIN_LIST=$(ECO1)/edit/scan_chains.txt \
                VIEWS_DB=$(ECO1_FINAL) VIEWS_SPEF=$(ECO1)/eco_wire/$(TOP).spef VIEWS_DIR=$(ECO1)/views
-ECO1_STEPS  := signoff-run-eco1 views check_timing_model check_floorplan check_clocks port-latency check_hold_buffers \
+ECO1_STEPS  := views check_timing_model check_floorplan check_clocks port-latency check_hold_buffers \
                check_routing check_vt check_resets check_scan scan-shift reset-sim-eco1
 
+# The sign-off command runs beside the project checks, which use one or
+# two threads each, so that the release run ends sooner; its output
+# follows theirs in the log, and it counts as one step
 signoff-eco1: $(ECO1_GDS)
-	@passed=0; failed=0; \
+	@mkdir -p $(ECO1)/logs; \
+	$(MAKE) --no-print-directory signoff-run-eco1 > $(ECO1)/logs/signoff-run-eco1.log 2>&1 & run=$$!; \
+	passed=0; failed=0; \
 	for step in $(ECO1_STEPS); do \
 	  echo "signoff-eco1: $$step"; \
 	  if $(MAKE) --no-print-directory $$step $(ECO1_CHECKS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff-eco1: $$step failed"; fi; \
 	done; \
+	echo "signoff-eco1: signoff-run-eco1"; \
+	if wait $$run; then cat $(ECO1)/logs/signoff-run-eco1.log; passed=$$((passed + 1)); \
+	else cat $(ECO1)/logs/signoff-run-eco1.log; failed=$$((failed + 1)); echo "signoff-eco1: signoff-run-eco1 failed"; fi; \
 	echo "signoff-eco1: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -177,10 +185,16 @@ CI_STEPS += bench-eco1
 bench-eco1: $(ECO1)/design.json
 	signoff run signoff/$(TOP)_eco1.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff-eco1-bench
 
-# Pictures of revision 2's final database for its run record, the added
-# cells highlighted in the second pair. Highlights need the GUI, which
-# runs off screen and leaves by the script's exit.
+# Pictures of revision 2's final database for its run record: the block
+# as the release's pictures show it, and the added cells highlighted
+# around the mapper band. Highlights need the GUI, which runs off screen
+# and leaves by the script's exit; an error leaves it open, hence the
+# time limit.
 .PHONY: eco1-images
 eco1-images: $(ECO1_FINAL)
-	env CHECK_DB=$(ECO1_FINAL) ECO1_CHANGES=$(ECO1)/edit/changes.txt IMAGE_DIR=runs QT_QPA_PLATFORM=offscreen \
+	@mkdir -p $(ECO1)/images
+	env CHECK_DB=$(ECO1_FINAL) IMAGE_DIR=$(ECO1)/images $(ECO1_OPENROAD) flow/layout_image.tcl
+	cp $(ECO1)/images/routed.png runs/eco1_routed.png
+	cp $(ECO1)/images/routed_small.png runs/eco1_routed_small.png
+	timeout 600 env CHECK_DB=$(ECO1_FINAL) ECO1_CHANGES=$(ECO1)/edit/changes.txt ECO1_ROUTE_LOG=$(ECO1)/eco_wire/eco1_route.log IMAGE_DIR=runs QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -threads $(ECO1_THREADS) eco/eco1_images.tcl

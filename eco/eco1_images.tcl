@@ -4,11 +4,10 @@
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 
-# The routed block as the release's pictures show it, then the cells that
-# the ECO added, highlighted, on the block and around the mapper band
+# The cells that the ECO added, highlighted around the mapper band. The
+# whole block is drawn by flow/layout_image.tcl in a session without the
+# GUI, since save_image in the GUI fails to write the block at full size.
 read_db $::env(CHECK_DB)
-save_layout_image [file join $::env(IMAGE_DIR) eco1_routed.png] 1200
-save_layout_image [file join $::env(IMAGE_DIR) eco1_routed_small.png] 360
 
 set file [open $::env(ECO1_CHANGES)]
 set added {}
@@ -23,6 +22,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend added [$inst getName]
   }
 }
+# The route stage's delay cells are named holdN like the release's, so
+# they are found from its log: the driver of each pin that it names
+set file [open $::env(ECO1_ROUTE_LOG)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^eco1_route: round \d+, (\S+) at \S+ ps, \S+ ahead of it$} $line -> pin_name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] != 1} {
+      error "eco1_images: no pin $pin_name"
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^hold[0-9]+$} [[$driver getInst] getName]]} {
+      error "eco1_images: no delay cell ahead of $pin_name"
+    }
+    lappend added [[$driver getInst] getName]
+  }
+}
+close $file
 set added [lsort -unique $added]
 set boxes {}
 foreach name $added {
