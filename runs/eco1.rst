@@ -1,10 +1,10 @@
 .. ====================================================================
-.. eco1.rst   run E1: revision 2 as an ECO on release 1.2
+.. eco1.rst   runs E1 and E2: revision 2 as an ECO on release 1.2
 .. ====================================================================
 
-========================================================================
-Run E1, revision 2: a read beyond the codeword answered as an error, ECO
-========================================================================
+===============================================================================
+Runs E1 and E2, revision 2: a read beyond the codeword answered as an error, ECO
+===============================================================================
 
 1 What was run
 ==============
@@ -25,9 +25,14 @@ date. What was run:
   and 8 threads (section 3).
 - Run E1: ``make eco1-route`` and ``make signoff-eco1`` of the ECO's
   stages on run 28's build, ``ECO1_THREADS`` = 6 (sections 4 and 5).
+- Run E2: ``make eco1-final`` and ``make signoff-eco1
+  SIGNOFF_ARGS=--record`` with the scripts mended after E1 (commit
+  3c88072), on the same build folder, then the sign-off command twice
+  more on E2's database, once plain and once with ``--release``
+  (sections 6 and 7).
 - The patched bench on release 1.2's RTL (``make eco1-bench-release-rtl``),
   ten hand mutants of the new logic, and one reading of the change by a
-  reviewer (section 6).
+  reviewer (section 8).
 
 2 The change and its edge
 =========================
@@ -113,7 +118,219 @@ its driver ``_100300_/Y``, the 100 um net that ran at 319.9 ps against
 320 in release 1.2; the route stage now mends slew on the extracted
 database with a buffer, as the release's wire ECO does.
 
-6 Tests
+4 Run E1
+========
+
+Run E1 ran the stages of commit 8098caf on run 28's build folder, at 6
+threads beside other work. The edit stage took 16 s after the two
+syntheses (46 s each) and the dumps and cone comparison (about 80 s):
+64 cells and 5 registers added, 43 cells removed, 10 new loads moved from
+buffered roots to their nearest copy, 181 nets touched. The new registers
+entered the chains at hops of their own domain:
+
+::
+
+  eco1_edit: u_mapper.range_error$_SDFF_PN0_ ahead of u_mapper.read_start\\[0\\]$_SDFF_PN0_ on chain 7 (core_clk)
+  eco1_edit: u_regs.g_status_sync\\[5\\].u_sync.d$_SDFF_PN0_ ahead of g_channel\\[1\\].u_buffers.release_wait\\[1\\]$_SDFFE_PN0P_ on chain 8 (core_clk)
+  eco1_edit: u_regs.g_status_sync\\[5\\].u_sync.stage1$_DFF_P_ and u_regs.g_status_sync\\[5\\].u_sync.q$_DFF_P_ ahead of u_regs.g_status_sync\\[2\\].u_sync.stage1$_DFF_P_ on chain 15 (hclk)
+  eco1_edit: u_regs.irq_enable\\[5\\]$_SDFF_PN0_ ahead of u_regs.u_core_up_sync.stage1$_DFF_P_ on chain 15 (hclk)
+
+The route stage took 6,983 s in three rounds, each a full detailed route
+of 31 to 35 minutes at about 31 GB, however few its nets:
+
+=====  ==========================================================  =============  ===========
+Round  Repair before the route                                     Wires removed  Violations
+=====  ==========================================================  =============  ===========
+1      8 delay cells on pins under the 10 ps margin (worst             117            0
+       ``u_regs.hrdata[9]/D`` at -21.1 ps, placement estimates)
+2      1 buffer ahead of ``_101358_/A2`` (slew over the limit           190            0
+       at SS on the extracted database)
+3      1 delay cell ahead of ``u_regs.u_core_up_sync.stage1/SI``       191            0
+       at +7.7 ps
+4      nothing under the margin, no slew miss: saved                   -              -
+=====  ==========================================================  =============  ===========
+
+Worst setup through the touched pins stayed between 452 and 471 ps at
+SS. The stage's own report on the extracted database gave setup +18.1 ps
+at SS and hold +3.4 ps at FF for ``core_clk``. Each round routed every
+touched net again, not only the round's new ones, and the third round
+was spent on a pin with positive slack: rounds after the first now mend
+only pins under ``ECO1_LATE_HOLD_MARGIN_PS`` (0 ps), as the release's
+own final hold (+3.6 ps) stands under the margin too. That change came
+after E1; run E2 built it (section 6).
+
+Between the sign-off checks of E1, an edit of the cone script started
+the project checks' make on a rebuild of the edit and route stages
+under the running sign-off: the edit stage ran again (its database came
+out equal, so the route stage's stamp held) until the route started,
+and one route was killed by the kernel for memory beside the sign-off.
+E1's final database, parasitics and netlist were not touched. The
+remaining project checks then ran on them by their scripts directly,
+without make. Earlier, two makes started side by side had raced on one
+stamp file and rebuilt the patched copy; stamps are now written under a
+name of their own in each shell. No stage input may change while checks
+run through ``make``, since each check's target depends on its stage.
+
+5 Sign-off of run E1
+====================
+
+``signoff run signoff/kerikeri_llr_eco1.toml -j 6`` on E1's final
+database (10:38 to 11:21 UTC, beside the project checks) ended:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 303 s
+  PASS  equiv        6 of 6 items passed, 974 s
+  PASS  gatesim      24 of 24 items passed, 1735 s
+  PASS  rtl          6 of 6 items passed, 2541 s
+  FAIL  electrical   12 of 13 items passed, 505 s
+          fail port_buffers: 2 ports meet logic with no buffer or pad between: haddr[3], hwdata[5]
+  PASS  goals        6 of 6 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for kerikeri_llr_eco1: run once with --record, and commit it
+  SIGNOFF FAIL kerikeri_llr_eco1 (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+The frozen check found no change to placement, pins, pin order, outline,
+clock tree or ports beyond the 43 removed cells and 5 added registers
+that the configuration lists, and gave cells_added 74, cells_removed 43,
+cells_resized 0, cells_moved 0 and nets_rerouted 261, each within its
+goal (110, 43, 0 and 354). The port buffer miss is the cone script's:
+in release 1.2 the only load of ``haddr[3]`` and ``hwdata[5]`` is a
+hold delay cell (``hold4627``, ``hold4193``) ahead of the port buffer,
+and the script followed only a buffer, so three new cells were put on
+the port nets themselves. It now follows a delay cell too; run on E1's
+dumps, the change moves exactly those three loads to ``net4627`` and
+``net4193``. The record check fails until the configuration has rows,
+which are to come from the first candidate that passes.
+
+The project checks ran on E1's final database and netlist:
+``views``, ``check_timing_model`` (every model within 1.0 ps),
+``check_floorplan``, ``check_clocks``, ``port-latency``,
+``check_routing``, ``check_vt``, ``check_resets``, ``check_scan``,
+``scan-shift``, ``reset-sim-eco1`` and ``abstract-compare`` pass;
+``check_hold_buffers`` fails:
+
+::
+
+  FAIL  hold_names           2154 cells named holdN; delay cells named otherwise 9 eco1_hold_1_5_6108 eco1_hold_1_7_6110 eco1_hold_3_0_6112 eco1_hold_1_6_6109 eco1_hold_1_1_6104; ...
+  PASS  chain_lengths        806 to 809 flops, spread 0.37% of the shortest, limit 5%
+  PASS  synchronizers        47 first stages, each followed on its chain by its second stage alone; faults:
+  SCAN SHIFT PASS: 16 chains, 1618 cycles at 100 MHz
+  abstract-compare: PASS, build/eco1/views/kerikeri_llr.lef equals build/flow/views/kerikeri_llr.lef
+
+The check finds hold buffers by the name that ``repair_timing`` gives
+them, so the ECO's delay cells went uncounted: they are now named
+``holdN``. ``abstract-compare`` was seen to fail once, on a copy of the
+abstract with its height changed (``abstract-compare: FAIL, the
+abstracts differ``).
+
+6 Run E2
+========
+
+Run E2 ran the ECO's stages of commit 3c88072 on the same build folder
+(run 28's database, E1's patched copy and synthesis), at 6 threads with
+nothing else running. Against E1's scripts it has three changes: the
+cone script follows a hold delay cell at a port as it follows a buffer,
+the route stage names its delay cells ``holdN``, and rounds after the
+first mend only negative hold. ``make eco1-final`` found the patched
+copy and its netlist up to date and ran the edit stage again (dumps and
+cone comparison 86 s, edit 15 s): 64 cells and 5 registers added, 43
+cells removed, 10 new loads moved from buffered roots to their nearest
+copy, 181 nets touched, the chains and their new hops as in E1, and the
+frozen table equal, byte for byte, to the one in ``signoff/``.
+
+The route stage took 4,615 s (77 minutes) in two detailed routes:
+
+=====  ==========================================================  =============  ===========  ==============
+Round  Repair before the route                                     Wires removed  Violations   Detailed route
+=====  ==========================================================  =============  ===========  ==============
+1      6 delay cells on pins under the 10 ps margin (worst             117            0        1,986 s
+       ``u_regs.response_data[5]/D`` at -2.7 ps, placement
+       estimates)
+2      no hold under 0 ps; 1 buffer ahead of ``_101358_/A2``           188            0        2,015 s
+       (slew 329.2 ps at SS on the extracted database)
+3      nothing under 0 ps, no slew miss: saved                         -              -            -
+=====  ==========================================================  =============  ===========  ==============
+
+The second route is not the hold rule's doing. The net of ``_101358_/A2``
+(``_050522_``, 100 um from ``_100300_``) is not among the touched nets:
+on run 28's database it reads 319.9 ps at SS against the limit of 320,
+and after the first route 329.2 ps (a trial session on the edit
+database, with the release's and with round 1's parasitics). Its wire
+was not removed, so the new routes beside it, or the router's moves of
+its wire around them, raised its load; which of the two was not read. E1 met the same net
+in its second round. A first round cannot see it, since the routes that
+raise it are not made yet, so each build of this ECO takes two detailed
+routes.
+
+The mended cone script put the new loads of ``haddr[3]`` and
+``hwdata[5]`` behind the ports' delay cells: ``electrical`` passes, the
+hold at TT in ``func`` is back at +11.7 ps (E1's +7.3 ps was ``haddr[3]``
+to ``u_regs.hrdata[5]`` on the port net itself), and the hclk input hold
+at FF is 26.5 ps, against 17.0 ps in E1 and 24.9 ps in release 1.2.
+
+7 Sign-off of run E2
+====================
+
+``make signoff-eco1 SIGNOFF_ARGS=--record`` ran the project checks with
+the sign-off command beside them (34 min 19 s), by the target as it
+stands after 3c88072, which starts the sign-off command in the
+background; the stages and their scripts are 3c88072's. Every project check
+passed; the sign-off command wrote the configuration's 15 rows to
+``runs/signoff.csv`` and ended:
+
+::
+
+  FAIL  electrical   13 of 14 items passed, 532 s
+          fail pending/port_buffers: nothing fails under the pending row kerikeri_llr_eco1:electrical:port_buffers: remove the row
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row kerikeri_llr_eco1:record: remove the row
+  SIGNOFF FAIL kerikeri_llr_eco1 (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+Both failures are the pending rows of E1's misses, which no longer
+failed. With the rows removed (the pending list is empty again), the
+sign-off command ran twice more on E2's database, at 12 threads:
+
+::
+
+  signoff run signoff/kerikeri_llr_eco1.toml -j 12 --out build/eco1-e2-check
+  SIGNOFF PASS kerikeri_llr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  signoff run signoff/kerikeri_llr_eco1.toml --release -j 12 --out build/eco1-e2-release
+  SIGNOFF PASS kerikeri_llr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The second run's report gives the release bars applied and no check left
+unrun. The two runs took 19 min 34 s and 20 min 9 s.
+
+``frozen`` passes with cells_added 71, cells_removed 43, cells_resized 0,
+cells_moved 0 and nets_rerouted 256, each within its goal (110, 43, 0
+and 354); ``equiv`` proves 327 outputs and 12,915 registers equal to the
+patched netlist, and ``rtl`` 12,935 registers equal to the patched RTL.
+The project checks on E2's final database and netlist:
+
+::
+
+  PASS  hold_area            2160 hold buffers, 219.91 um2, 2.02% of the standard-cell area; limit 10.0%
+  PASS  hold_names           2160 cells named holdN; delay cells named otherwise 0 ; holdN not a buffer 0 ; tree stage's hold step added 1829, named holdN 1829
+  PASS  core_clk             SS: skew 74.7 ps, insertion 314.0 ps; limits 80 and 350 ps
+  PASS  chain_lengths        806 to 809 flops, spread 0.37% of the shortest, limit 5%
+  PASS  synchronizers        47 first stages, each followed on its chain by its second stage alone; faults:
+  PASS  slvt_share           0.23% of 70833 cells are SLVT, limit 28.0%; cells of no flavour 0
+  SCAN SHIFT PASS: 16 chains, 1618 cycles at 100 MHz
+  reset_sim: PASS, 7 control outputs known in all 1000 core_clk cycles after release
+  check_timing_model: PASS
+  abstract-compare: PASS, build/eco1/views/kerikeri_llr.lef equals build/flow/views/kerikeri_llr.lef
+
+The six delay cells join the hold buffers of their domains: ``core_clk``
+register data 434 to 435, ``hclk`` register data 45 to 48 and ``hclk``
+scan hops 4 to 6; the SRAM-input and channel-clock counts are
+unchanged.
+
+Run E2 is revision 2's first candidate that passes. It is not release
+1.3: that needs ``make signoff`` from a fresh clone with an empty build
+folder and home folder, which has not been run.
+
+8 Tests
 =======
 
 The patched bench folds the new checks into the release's 12 runs:
@@ -185,159 +402,55 @@ requirements, the interface and the specification, and worked its cases
 in simulations of the patched RTL. The findings (design review V1 to V5)
 were all minor or notes, and each has its test or fix.
 
-4 Run E1
-========
-
-Run E1 ran the stages of commit 8098caf on run 28's build folder, at 6
-threads beside other work. The edit stage took 16 s after the two
-syntheses (46 s each) and the dumps and cone comparison (about 80 s):
-64 cells and 5 registers added, 43 cells removed, 10 new loads moved from
-buffered roots to their nearest copy, 181 nets touched. The new registers
-entered the chains at hops of their own domain:
-
-::
-
-  eco1_edit: u_mapper.range_error$_SDFF_PN0_ ahead of u_mapper.read_start\\[0\\]$_SDFF_PN0_ on chain 7 (core_clk)
-  eco1_edit: u_regs.g_status_sync\\[5\\].u_sync.d$_SDFF_PN0_ ahead of g_channel\\[1\\].u_buffers.release_wait\\[1\\]$_SDFFE_PN0P_ on chain 8 (core_clk)
-  eco1_edit: u_regs.g_status_sync\\[5\\].u_sync.stage1$_DFF_P_ and u_regs.g_status_sync\\[5\\].u_sync.q$_DFF_P_ ahead of u_regs.g_status_sync\\[2\\].u_sync.stage1$_DFF_P_ on chain 15 (hclk)
-  eco1_edit: u_regs.irq_enable\\[5\\]$_SDFF_PN0_ ahead of u_regs.u_core_up_sync.stage1$_DFF_P_ on chain 15 (hclk)
-
-The route stage took 6,983 s in three rounds, each a full detailed route
-of 31 to 35 minutes at about 31 GB, however few its nets:
-
-=====  ==========================================================  =============  ===========
-Round  Repair before the route                                     Wires removed  Violations
-=====  ==========================================================  =============  ===========
-1      8 delay cells on pins under the 10 ps margin (worst             117            0
-       ``u_regs.hrdata[9]/D`` at -21.1 ps, placement estimates)
-2      1 buffer ahead of ``_101358_/A2`` (slew over the limit           190            0
-       at SS on the extracted database)
-3      1 delay cell ahead of ``u_regs.u_core_up_sync.stage1/SI``       191            0
-       at +7.7 ps
-4      nothing under the margin, no slew miss: saved                   -              -
-=====  ==========================================================  =============  ===========
-
-Worst setup through the touched pins stayed between 452 and 471 ps at
-SS. The stage's own report on the extracted database gave setup +18.1 ps
-at SS and hold +3.4 ps at FF for ``core_clk``. Each round routed every
-touched net again, not only the round's new ones, and the third round
-was spent on a pin with positive slack: rounds after the first now mend
-only pins under ``ECO1_LATE_HOLD_MARGIN_PS`` (0 ps), as the release's
-own final hold (+3.6 ps) stands under the margin too. That change came
-after E1 and has not built a database.
-
-Between the sign-off checks of E1, an edit of the cone script started
-the project checks' make on a rebuild of the edit and route stages
-under the running sign-off: the edit stage ran again (its database came
-out equal, so the route stage's stamp held) until the route started,
-and one route was killed by the kernel for memory beside the sign-off.
-E1's final database, parasitics and netlist were not touched. The
-remaining project checks then ran on them by their scripts directly,
-without make. Earlier, two makes started side by side had raced on one
-stamp file and rebuilt the patched copy; stamps are now written under a
-name of their own in each shell. No stage input may change while checks
-run through ``make``, since each check's target depends on its stage.
-
-5 Sign-off of run E1
-====================
-
-``signoff run signoff/kerikeri_llr_eco1.toml -j 6`` on E1's final
-database (10:38 to 11:21 UTC, beside the project checks) ended:
-
-::
-
-  PASS  frozen       7 of 7 items passed, 303 s
-  PASS  equiv        6 of 6 items passed, 974 s
-  PASS  gatesim      24 of 24 items passed, 1735 s
-  PASS  rtl          6 of 6 items passed, 2541 s
-  FAIL  electrical   12 of 13 items passed, 505 s
-          fail port_buffers: 2 ports meet logic with no buffer or pad between: haddr[3], hwdata[5]
-  PASS  goals        6 of 6 items passed, 0 s
-  ERROR record       0 of 1 items passed, 0 s
-          error run: runs/signoff.csv has no row for kerikeri_llr_eco1: run once with --record, and commit it
-  SIGNOFF FAIL kerikeri_llr_eco1 (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
-
-The frozen check found no change to placement, pins, pin order, outline,
-clock tree or ports beyond the 43 removed cells and 5 added registers
-that the configuration lists, and gave cells_added 74, cells_removed 43,
-cells_resized 0, cells_moved 0 and nets_rerouted 261, each within its
-goal (110, 43, 0 and 354). The port buffer miss is the cone script's:
-in release 1.2 the only load of ``haddr[3]`` and ``hwdata[5]`` is a
-hold delay cell (``hold4627``, ``hold4193``) ahead of the port buffer,
-and the script followed only a buffer, so three new cells were put on
-the port nets themselves. It now follows a delay cell too; run on E1's
-dumps, the change moves exactly those three loads to ``net4627`` and
-``net4193``. The record check fails until the configuration has rows,
-which are to come from the first candidate that passes.
-
-The project checks ran on E1's final database and netlist:
-``views``, ``check_timing_model`` (every model within 1.0 ps),
-``check_floorplan``, ``check_clocks``, ``port-latency``,
-``check_routing``, ``check_vt``, ``check_resets``, ``check_scan``,
-``scan-shift``, ``reset-sim-eco1`` and ``abstract-compare`` pass;
-``check_hold_buffers`` fails:
-
-::
-
-  FAIL  hold_names           2154 cells named holdN; delay cells named otherwise 9 eco1_hold_1_5_6108 eco1_hold_1_7_6110 eco1_hold_3_0_6112 eco1_hold_1_6_6109 eco1_hold_1_1_6104; ...
-  PASS  chain_lengths        806 to 809 flops, spread 0.37% of the shortest, limit 5%
-  PASS  synchronizers        47 first stages, each followed on its chain by its second stage alone; faults:
-  SCAN SHIFT PASS: 16 chains, 1618 cycles at 100 MHz
-  abstract-compare: PASS, build/eco1/views/kerikeri_llr.lef equals build/flow/views/kerikeri_llr.lef
-
-The check finds hold buffers by the name that ``repair_timing`` gives
-them, so the ECO's delay cells went uncounted: they are now named
-``holdN``. ``abstract-compare`` was seen to fail once, on a copy of the
-abstract with its height changed (``abstract-compare: FAIL, the
-abstracts differ``).
-
-7 Before and after
+9 Before and after
 ==================
 
-The following table gives release 1.2 (run 28, commit 882c6e5) and run
-E1 side by side, sign-off's figures unless a check is named.
+The following table gives release 1.2 (run 28, commit 882c6e5), run E1
+(scripts of 8098caf) and run E2 (scripts of 3c88072) side by side,
+sign-off's figures unless a check is named.
 
-==========================================  ==========================  ==========================
-Figure                                      Run 28                      Run E1
-==========================================  ==========================  ==========================
-Setup at SS, func                           +16.8 ps                    +18.1 ps
-Hold at SS, TT, FF, func                    +18.0, +11.6, +3.6 ps       +18.0, +7.3, +3.4 ps
-Hold at SS, TT, FF, shift                   +24.8, +15.0, +3.6 ps       +24.8, +15.0, +3.4 ps
-Worst slew at SS                            319.9 ps                    318.5 ps
-core_clk skew, insertion at SS              73.2, 309.8 ps              74.7, 314.1 ps
-core_clk skew, insertion at TT              63.3, 244.6 ps              64.7, 248.0 ps
-core_clk skew, insertion at FF              60.2, 208.8 ps              61.4, 211.6 ps
-core_clk input hold at FF (port-latency)    6.6 ps                      6.3 ps
-hclk input hold at FF (port-latency)        24.9 ps                     17.0 ps (``hwdata[5]``)
-Hold buffers (check_hold_buffers)           2,154, 219.55 um2, 2.02%    2,154 counted, 9 not
-Scan chains                                 806 to 807, 46 pairs        806 to 809, 47 pairs
-Cell area                                   10,863.1 um2                10,866.7 um2
-Registers                                   12,910                      12,915
-Wire length                                 495,336 um                  497,048 um
-Power, leakage                              77.76, 2.544 mW             77.78, 2.544 mW
-IR drop                                     1.08%                       1.08%
-==========================================  ==========================  ==========================
+==========================================  ==========================  ==========================  ==========================
+Figure                                      Run 28                      Run E1                      Run E2
+==========================================  ==========================  ==========================  ==========================
+Setup at SS, func                           +16.8 ps                    +18.1 ps                    +18.0 ps
+Hold at SS, TT, FF, func                    +18.0, +11.6, +3.6 ps       +18.0, +7.3, +3.4 ps        +18.0, +11.7, +3.4 ps
+Hold at SS, TT, FF, shift                   +24.8, +15.0, +3.6 ps       +24.8, +15.0, +3.4 ps       +24.8, +15.0, +3.4 ps
+Worst slew at SS                            319.9 ps                    318.5 ps                    318.4 ps
+core_clk skew, insertion at SS              73.2, 309.8 ps              74.7, 314.1 ps              74.7, 314.0 ps
+core_clk skew, insertion at TT              63.3, 244.6 ps              64.7, 248.0 ps              64.6, 247.9 ps
+core_clk skew, insertion at FF              60.2, 208.8 ps              61.4, 211.6 ps              61.4, 211.6 ps
+core_clk input hold at FF (port-latency)    6.6 ps                      6.3 ps                      6.3 ps
+hclk input hold at FF (port-latency)        24.9 ps                     17.0 ps (``hwdata[5]``)     26.5 ps
+Hold buffers (check_hold_buffers)           2,154, 219.55 um2, 2.02%    2,154 counted, 9 not        2,160, 219.91 um2, 2.02%
+Scan chains                                 806 to 807, 46 pairs        806 to 809, 47 pairs        806 to 809, 47 pairs
+Cells added, removed, moved                 -                           74, 43, 0                   71, 43, 0
+Nets routed again                           -                           261                         256
+Cell area                                   10,863.1 um2                10,866.7 um2                10,866.5 um2
+Registers                                   12,910                      12,915                      12,915
+Wire length                                 495,336 um                  497,048 um                  497,042 um
+Power, leakage                              77.76, 2.544 mW             77.78, 2.544 mW             77.78, 2.544 mW
+IR drop                                     1.08%                       1.08%                       1.08%
+Route stage                                 -                           6,983 s, three routes       4,615 s, two routes
+==========================================  ==========================  ==========================  ==========================
 
 The ``core_clk`` arrivals rose by 2 to 4 ps at every register, early and
-late alike. In trial E1a's path report the multiplexer at the root drove
-3.6 fF against 3.2 and took 1.2 ps more, since the detailed routes moved
-the trunk's wire there; E1's database was not read at that pin. Hold at
-TT fell to 7.3 ps; its path was not read.
+late alike, in both runs. In trial E1a's path report the multiplexer at
+the root drove 3.6 fF against 3.2 and took 1.2 ps more, since the
+detailed routes moved the trunk's wire there; neither E1's nor E2's
+database was read at that pin. Skew and insertion stay within their
+limits of 80 and 350 ps.
 
-8 Open and unchecked
-====================
+10 Open and unchecked
+=====================
 
-- The mended cone and route scripts (port sources through delay cells,
-  delay cells named ``holdN``, rounds after the first mending only
-  negative hold) have not built a database. Run on E1's dumps, the cone
-  script changes only the three port loads, and the edit stage then
-  writes the same frozen table; the route stage was run on that edit to
-  the start of its first detailed route (6 delay cells, then
-  legalization) and stopped there.
-- ``runs/signoff.csv`` has no rows for the ECO's configuration; release
-  1.3's run has not been made.
-- The hold at TT (7.3 ps) and the hclk input hold at FF (17.0 ps, through
-  ``hwdata[5]``, which the mended script moves behind its delay cell)
-  were not traced.
+- Release 1.3's run, ``make signoff`` from a fresh clone with an empty
+  build folder and home folder, has not been made; E2 ran on run 28's
+  build folder. By the stage times of run 28 (3 h 27 min to the
+  release's GDS) and E2 (about 80 minutes from the release's database to
+  the ECO's GDS, 34 minutes of checks), it should take about 5 h 25 min.
+- Each build of the ECO takes two detailed routes (section 6), about 33
+  minutes and 31 GB each.
+- The ``core_clk`` multiplexer's load after the ECO's routes was not
+  read on E2's database.
 - A bank read for a request beyond the codeword shows at no port
   (design review R32); only equivalence covers it.

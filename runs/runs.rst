@@ -92,6 +92,8 @@ E1a  Revision 2 ECO on run 28's final      eco route     -21.6     -0.114    +3.
 E1   Revision 2 ECO on run 28's final      sign-off      +18.1     0         +3.4     0         0          22,922
      database, scripts of 8098caf          (fail:
                                            electrical)
+E2   Revision 2 ECO on run 28's final      sign-off,     +18.0     0         +3.4     0         0          22,922
+     database, scripts of 3c88072          pass
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -173,16 +175,16 @@ The runs that decided something are described in these records:
   from an empty build folder with its stages, verdicts and project
   steps, the record's renewal and the release run, and the ``core_clk``
   skew budget read by level on the final database.
-- *Run E1, revision 2: a read beyond the codeword answered as an error,
-  ECO* (trial E1a, run E1): the edge at which the range is decided, the
-  netlists compared by simulation, loads on the reset root, the ECO's
-  rounds, its sign-off with the two misses and their fixes, the tests on
-  release 1.2's RTL and the hand mutants, and the figures before and
-  after.
+- *Runs E1 and E2, revision 2: a read beyond the codeword answered as an
+  error, ECO* (trial E1a, runs E1 and E2): the edge at which the range is
+  decided, the netlists compared by simulation, loads on the reset root,
+  the ECO's rounds, E1's sign-off with its two misses and their fixes,
+  E2's passing sign-off and its record, the tests on release 1.2's RTL
+  and the hand mutants, and the figures before and after.
 
 The pictures ``eco1_routed.png`` and ``eco1_routed_small.png`` show run
-E1's final database, and ``eco1_added_detail.png`` the band around the
-74 cells that the ECO added, highlighted (``make eco1-images``).
+E2's final database, and ``eco1_added_detail.png`` the band around the
+71 cells that the ECO added, highlighted (``make eco1-images``).
 
 The picture ``routed.png`` shows run 28's final database (commit 882c6e5), fill
 included, without the power grid, and ``routed_small.png`` is the same at

@@ -110,37 +110,40 @@ section 11). The ECO has its own sign-off configuration,
 table.
 
 Run E1 built the ECO on run 28's build folder with the scripts of commit
-8098caf (record of run E1). Its sign-off run, `signoff run
-signoff/kerikeri_llr_eco1.toml`, gave `SIGNOFF FAIL kerikeri_llr_eco1: 28 passed; failed: electrical, record`, with `frozen`, `equiv` (against the patched netlist), `rtl`, `gatesim`, `bench`, `mutants`, `slack`, `drc` and `lvs` among the passes, and the `record` failure only because the configuration has no rows yet.
-Besides `record`, two checks missed, one of the sign-off's and one of the
-project's, and both are mended in the scripts that followed E1, which
-have not yet built a database:
+8098caf, and failed `electrical` (port buffers on `haddr[3]` and
+`hwdata[5]`) and `check_hold_buffers` (the ECO's delay cells misnamed);
+the scripts were mended after it. Run E2 built the ECO again with the
+mended scripts (commit 3c88072), on the same build folder (record of runs
+E1 and E2, sections 6 and 7):
 
-- `electrical` (port buffers): the copied cones took `haddr[3]` and
-  `hwdata[5]` from the port nets, whose only load in release 1.2 is a
-  hold delay cell and not a buffer. The cone script now follows a delay
-  cell at a port as it follows a buffer.
-- `check_hold_buffers` (hold names): the ECO's 9 delay cells were named
-  `eco1_hold_*`, so the check, which finds hold buffers by the name
-  `holdN`, did not count them. They are now named `holdN`.
+- `make signoff-eco1 SIGNOFF_ARGS=--record`: every project check passes,
+  and the sign-off command wrote the configuration's rows to
+  `runs/signoff.csv`. It failed only on the pending rows of E1's misses,
+  which no longer failed; the rows are removed.
+- `signoff run signoff/kerikeri_llr_eco1.toml` on E2's database then
+  gave `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`, with `frozen`,
+  `equiv` (against the patched netlist), `rtl`, `gatesim`, `bench`,
+  `mutants`, `slack`, `electrical`, `drc`, `lvs` and `record` among the
+  passes, and with `--release` the same, `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`
+  (release bars applied, 0 checks not run).
 
-Release 1.3 is not yet recorded: neither a candidate that passes nor the
-release run from a fresh clone has been made, and `runs/signoff.csv` has
-no rows for the ECO's configuration yet. **Revision 2 is not signed
-off.**
+E2 is revision 2's first candidate that passes. **Release 1.3 is not
+made**: its run, `make signoff` from a fresh clone with an empty build
+folder and home folder, has not been run, so revision 2 is not signed off
+as a release.
 
 The table gives revision 2's figures beside release 1.2's; sign-off's
 unless a project check is named.
 
-| Target | Limit | Release 1.2 (run 28, 882c6e5) | Revision 2 (run E1, 8098caf) | State |
+| Target | Limit | Release 1.2 (run 28, 882c6e5) | Revision 2 (run E2, 3c88072) | State |
 |---|---|---|---|---|
-| Setup at SS, `func` | 0 ps | +16.8 ps | +18.1 ps | met |
-| Hold at SS, TT, FF, `func` | 0 ps | +18.0, +11.6, +3.6 ps | +18.0, +7.3, +3.4 ps | met |
+| Setup at SS, `func` | 0 ps | +16.8 ps | +18.0 ps | met |
+| Hold at SS, TT, FF, `func` | 0 ps | +18.0, +11.6, +3.6 ps | +18.0, +11.7, +3.4 ps | met |
 | Hold at SS, TT, FF, `shift` | 0 ps | +24.8, +15.0, +3.6 ps | +24.8, +15.0, +3.4 ps | met |
-| Slew, capacitance | Liberty's | worst 319.9 ps at SS | worst 318.5 ps at SS (`_101578_/A2`, the same net behind the ECO's buffer) | met |
-| Port buffers | a buffer at each switching port | 0 ports without | `haddr[3]`, `hwdata[5]` without | missed, mended in the scripts, not rebuilt |
-| Skew, insertion of `core_clk` (`check_clocks`) | 80 ps, 350 ps | 73.2/309.8, 63.3/244.6, 60.2/208.8 ps at SS, TT, FF | 74.7/314.1, 64.7/248.0, 61.4/211.6 ps | met |
-| Hold buffers (`check_hold_buffers`) | under 10% of cell area | 2,154, 219.55 um2, 2.02% | 2,154 counted, 219.55 um2, 2.02%; the ECO's 9 delay cells not counted (misnamed) | missed on naming, mended in the scripts, not rebuilt |
+| Slew, capacitance | Liberty's | worst 319.9 ps at SS | worst 318.4 ps at SS (`_101871_/C1`) | met |
+| Port buffers | a buffer at each switching port | 0 ports without | 0 ports without | met |
+| Skew, insertion of `core_clk` (`check_clocks`) | 80 ps, 350 ps | 73.2/309.8, 63.3/244.6, 60.2/208.8 ps at SS, TT, FF | 74.7/314.0, 64.6/247.9, 61.4/211.6 ps | met |
+| Hold buffers (`check_hold_buffers`) | under 10% of cell area | 2,154, 219.55 um2, 2.02% | 2,160, 219.91 um2, 2.02%: the ECO's 6 delay cells add 1 to `core_clk` register data, 3 to `hclk` register data and 2 to `hclk` scan hops | met |
 | Scan chains (`check_scan`, `scan-shift`) | 16 within 5%, lockups, pairs adjacent | 806 to 807, 3 lockups, 46 pairs | 806 to 809, 3 lockups, 47 pairs | met; `scan-shift` passes (16 chains, 1,618 cycles); `reset-sim-eco1` passes (7 outputs known) |
 | SLVT share, flavours (`check_vt`) | 28% | 0.23% | 0.23% | met |
 | M7 corridors, routing (`check_routing`) | no wire inside | 0 | 0 shapes inside | met |
@@ -151,20 +154,26 @@ unless a project check is named.
 | Routing, DRC, LVS | clean | pass | pass, 0 router violations | met |
 | Testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 runs; 97.68% lines, 97.57% branches; 30 and 18 | 12 runs of the patched bench; 97.69%, 97.57%; 30 and 18 | met |
 | Equivalence, gate-level | pass | pass | pass against the patched netlist | met |
+| Sign-off record (`record`) | within 2% of `runs/signoff.csv` | rows of run 28 | rows of run E2 | met on E2's own rows |
 
 What the ECO changed on run 28's final database, from the sign-off's
-`frozen` check and the ECO's logs of run E1:
+`frozen` check and the ECO's logs of run E2:
 
-| Figure | Bound | Run E1 |
+| Figure | Bound | Run E2 |
 |---|---|---|
-| Cells added | 110 | 74: 59 of the new cones, 5 registers, 9 delay cells, 1 slew buffer |
+| Cells added | 110 | 71: 59 of the new cones, 5 registers, 6 delay cells, 1 slew buffer |
 | Cells removed | 43 | 43, left without loads by the new cones |
 | Cells moved, resized | 0 | 0, 0 |
-| Nets routed again | 354 | 261 |
-| Cell area | - | 10,866.7 um2 against 10,863.1 (+3.5) |
+| Nets routed again | 354 | 256 |
+| Cell area | - | 10,866.5 um2 against 10,863.1 (+3.4) |
 | Power | - | 77.78 mW against 77.76 |
-| Setup at SS | - | +18.1 ps against +16.8 |
-| Route stage | - | 6,983 s, three detailed routes of 31 to 35 minutes |
+| Setup at SS | - | +18.0 ps against +16.8 |
+| Hold at FF | - | +3.4 ps against +3.6 |
+| Route stage | - | 4,615 s, two detailed routes of 33 and 34 minutes |
+
+The second detailed route mends slew on a net that the ECO did not
+touch: `_050522_`, at 319.9 ps against 320 in release 1.2, read 329.2 ps
+after the first route beside it, and got a buffer. E1 met the same net.
 
 ## RTL freeze
 
@@ -179,7 +188,7 @@ in its commit.
 |---|---|---|---|
 | 1.0 | 5fe99c7 | 25, `make signoff` from an empty build folder, 13,953 s on 8 threads | `SIGNOFF PASS kerikeri_llr: 28 passed`; 12 of 13 project steps pass, `check_clocks` fails on `core_clk`; not signed off |
 | 1.1 | 59a5d17, record f165d71 | 27, `make signoff` from an empty build folder, 15,646 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.0's figures); 12 of 12 project checks pass; after the record's renewal, `--release`: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) |
-| 1.3 | - | - | Not made: revision 2's first ECO run (E1, scripts of 8098caf, on run 28's build) failed `electrical` and `check_hold_buffers`, mended in the scripts since; no candidate has passed and no release run from a fresh clone has been made |
+| 1.3 | - | - | Not made. Candidate run E2 (scripts of 3c88072, on run 28's build folder): `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`, `--release` on its build: `SIGNOFF PASS` (release bars applied, 0 checks not run); every project check passes on its database; `runs/signoff.csv` has its rows. The release run from a fresh clone has not been made |
 | 1.2 | 882c6e5, record 2ebdbfc | 28, `make signoff` from an empty build folder, 16,114 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.1's figures); 12 of 12 project checks pass; after the record's renewal, `--release` on run 28's build: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run). Release 1.1's procedure, with one full run: the release run is run 28 itself, and the record's renewal and the `--release` run judged its build |
 
 Run 26 (commit 15e295d), the first attempt at release 1.1, stopped in
@@ -193,15 +202,21 @@ home folder. Every figure in the table of targets comes from run 28.
 
 ## Open items
 
-- Revision 2 is not signed off (section Revision 2). Its next run must
-  rebuild the ECO with the mended scripts, renew `runs/signoff.csv` for
-  `kerikeri_llr_eco1` with `--record`, and then make release 1.3's run:
-  `make signoff` from a fresh clone. That run rebuilds release 1.2 and
-  the ECO and must fit in about five and a half hours; run 28 took 4 h 29
-  min for the release alone, and E1's route stage 1 h 56 min in three
-  rounds, which the late-round hold rule should cut to one or two. The
-  ECO's detailed route takes about 31 GB, so it must not meet the
-  release's own route.
+- Release 1.3 is not made (section Revision 2). Its run, `make signoff`
+  from a fresh clone with an empty build folder and home folder, rebuilds
+  release 1.2 and the ECO and must fit in about five and a half hours. By
+  the stage times of run 28 (3 h 27 min to the release's GDS) and run E2
+  (about 80 minutes from the release's database to the ECO's GDS, then
+  34 minutes of checks, the sign-off command beside the project checks),
+  it should take about 5 h 25 min, so it must start at the beginning of
+  a working session. After it, `--release` on its build for both
+  configurations.
+- Each build of the ECO takes two detailed routes of about 33 minutes and
+  31 GB: the first for the edit's nets, the second for a slew buffer on
+  `_050522_`, a net the ECO does not touch, which stood at 319.9 ps in
+  release 1.2 and goes over the limit once the first route runs beside
+  it. A buffer placed there before the first route would save the second;
+  it was not tried.
 - The ECO's cone script compares the netlists by simulation and falls
   back to structure for nearly constant nets, so `enable_write`, whose
   function is unchanged, was copied needlessly (4 cells). Only the
@@ -210,9 +225,9 @@ home folder. Every figure in the table of targets comes from run 28.
   no port: a hand mutant that drops the range term from the read enables
   alone survives the bench (design review R32).
 - The `core_clk` tree's arrivals rose by 2 to 4 ps in the ECO (skew 74.7
-  ps at SS against 73.2): its detailed routes moved the trunk's wire at
-  the clock multiplexer (run E1 record). Hold at TT in `func` fell from
-  11.6 to 7.3 ps.
+  ps at SS against 73.2, runs E1 and E2): in trial E1a the detailed
+  routes had moved the trunk's wire at the clock multiplexer; E2's
+  database was not read at that pin (record of runs E1 and E2).
 
 - Hold is at its thinnest at FF: +3.6 ps in both modes on the scan hop
   from `g_channel[0].u_crossbar.bank_wr_data[46]` to
@@ -335,7 +350,8 @@ Since revision 2, `make signoff` runs release 1.2's sign-off and project
 checks (`make signoff-release`, log `build/signoff-release.log`) beside
 the ECO's stages and their checks (`make signoff-eco1`, log
 `build/signoff-eco1.log`), and compares the two abstracts at the end
-(`make abstract-compare`). The ECO's stages are `make eco1-src`,
+(`make abstract-compare`). `make signoff-eco1` runs the sign-off command
+beside the project checks, and prints its output after theirs. The ECO's stages are `make eco1-src`,
 `eco1-synth`, `eco1-edit`, `eco1-route` and `eco1-final`, under
 `build/eco1/`; `make eco1-frozen` copies the edit stage's frozen table into
 `signoff/kerikeri_llr_eco1.frozen.toml`, and `make
