@@ -21,10 +21,11 @@ ECO1_GDS     := $(ECO1)/final/$(TOP).gds
 ECO1_THREADS := 6
 ECO1_ROUNDS  := 3
 ECO1_LATE_HOLD_MARGIN_PS := 0
+ECO1_SLEW_MARGIN_PS := 1
 ECO1_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(ECO1_THREADS)
 ECO1_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
 
-export ECO1_ROUNDS ECO1_LATE_HOLD_MARGIN_PS
+export ECO1_ROUNDS ECO1_LATE_HOLD_MARGIN_PS ECO1_SLEW_MARGIN_PS
 
 .PHONY: eco1-src eco1-synth eco1-edit eco1-route eco1-final eco1-bench-release-rtl signoff-eco1 signoff-run-eco1 \
         reset-sim-eco1 abstract-compare eco1-frozen
@@ -95,7 +96,7 @@ eco1-frozen: $(ECO1_EDIT)
 $(ECO1)/eco_wire/inputs.sha256: $(ECO1_EDIT) FORCE
 	$(call stamp,$(ECO1_EDIT) $(BUILD)/eco_wire/$(TOP).spef $(SDC) $(SHIFT_SDC) eco/eco1_route.tcl eco/eco_lib.tcl eco/hold_report.tcl eco/spef_without.py \
 	  flow/extract.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/eco.tcl,\
-	  $(TOOLS) ECO1_ROUNDS=$(ECO1_ROUNDS) ECO1_LATE_HOLD_MARGIN_PS=$(ECO1_LATE_HOLD_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SLEW_BUFFER=$(SLEW_BUFFER) \
+	  $(TOOLS) ECO1_ROUNDS=$(ECO1_ROUNDS) ECO1_LATE_HOLD_MARGIN_PS=$(ECO1_LATE_HOLD_MARGIN_PS) ECO1_SLEW_MARGIN_PS=$(ECO1_SLEW_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SLEW_BUFFER=$(SLEW_BUFFER) \
 	  $(foreach setting,$(ROUTE_SETTINGS),$(setting)=$($(setting))))
 
 $(ECO1_ROUTE): $(ECO1)/eco_wire/inputs.sha256

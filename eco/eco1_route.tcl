@@ -354,6 +354,26 @@ proc extract_block {} {
   }
 }
 
+# Cell pins whose slew at the corner stands within margin_ps of their
+# limit. The block's limit is lowered by the margin for the report and
+# then lifted again, so that each pin's own limit applies once more.
+proc slew_near_limit {corner margin_ps} {
+  sta::with_output_to_variable text [list report_check_types -max_slew -scenes $corner -digits 1]
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \((MET|VIOLATED)\)$} $text -> limit]} {
+    error "eco1_route: no worst slew pin in the report: $text"
+  }
+  set_max_transition [expr {$limit - $margin_ps}] [current_design]
+  # Ports have no limit of their own and take the lowered one, so only
+  # cell pins count
+  set pins [lsearch -all -inline [slew_violators $corner] */*]
+  set_max_transition 1e6 [current_design]
+  sta::with_output_to_variable text [list report_check_types -max_slew -scenes $corner -digits 1]
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \((MET|VIOLATED)\)$} $text -> restored] || $restored != $limit} {
+    error "eco1_route: the slew limit was not restored to $limit: $text"
+  }
+  return $pins
+}
+
 # ------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------
@@ -366,18 +386,29 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # The first round works on placement estimates for the touched nets and
-# keeps the flow's hold margin. Later rounds read the extracted wires
-# and mend only pins under ECO1_LATE_HOLD_MARGIN_PS, since each round
-# costs a full detailed route (run E1: 35 minutes a round, of which its
-# third was spent on one scan input at +7.7 ps).
+# keeps the flow's hold margin. It also buffers each pin that stands
+# within ECO1_SLEW_MARGIN_PS of its slew limit at the slow corner: the
+# release left one at 0.1 ps under it (``_101358_/A2``), and in runs E1
+# and E2 the first route beside it raised it by 9 ps, so that each run
+# spent a second detailed route on its buffer. Later rounds read the
+# extracted wires and mend only pins under ECO1_LATE_HOLD_MARGIN_PS, since
+# each round costs a full detailed route (run E1: 35 minutes a round, of
+# which its third was spent on one scan input at +7.7 ps).
 set round 1
 while 1 {
   set hold_margin [expr {$round == 1 ? $::env(HOLD_MARGIN_PS) : $::env(ECO1_LATE_HOLD_MARGIN_PS)}]
   set ::env(HOLD_REPORT_MARGIN_PS) $hold_margin
   set misses [hold_misses $round]
   puts "eco1_route: round $round, [dict size $misses] pins under the hold margin of $hold_margin ps"
-  set slew {}
-  if {$round > 1} {
+  if {$round == 1} {
+    # the release's parasitics, and placement estimates for the touched nets
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+    set slew [slew_near_limit $slow $::env(ECO1_SLEW_MARGIN_PS)]
+    puts "eco1_route: round 1, [llength $slew] pins within $::env(ECO1_SLEW_MARGIN_PS) ps of the slew limit at $slow: $slew"
+  } else {
     set slew [slew_violators $slow]
     puts "eco1_route: round $round, [llength $slew] pins over the slew limit at $slow: $slew"
   }
