@@ -174,6 +174,17 @@ eco1-bench-release-rtl: $(ECO1)/design.json
 	sed 's#^design  = .*#design  = "$(ECO1)/design_release_rtl.json"#' signoff/$(TOP)_eco1.toml > $(ECO1)/release_rtl.toml
 	signoff run $(ECO1)/release_rtl.toml --only bench -j $(THREADS) --out $(ECO1)/bench_release_rtl
 
+# The mapper's own bench sees the bank read enables, which the top-level
+# bench cannot. On release 1.2's mapper, built without its range_error
+# port, it fails; a failure of this target is the expected outcome.
+.PHONY: eco1-mapper-test eco1-mapper-test-release-rtl
+
+eco1-mapper-test: $(ECO1)/design.json
+	BUILD=build eco/run_mapper_test.sh
+
+eco1-mapper-test-release-rtl: $(ECO1)/design.json
+	BUILD=build MAPPER_RTL=rtl/llr_mapper.sv MAPPER_REVISION=1 eco/run_mapper_test.sh
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
@@ -182,6 +193,7 @@ eco1-bench-release-rtl: $(ECO1)/design.json
 # mutants, on every landing
 .PHONY: bench-eco1
 CI_STEPS += bench-eco1
+CI_STEPS += eco1-mapper-test
 
 bench-eco1: $(ECO1)/design.json
 	signoff run signoff/$(TOP)_eco1.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff-eco1-bench
