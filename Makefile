@@ -432,29 +432,47 @@ FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD)/eco_wire/$(TOP).spef \
 SIGNOFF_STEPS := signoff-run views check_timing_model check_floorplan check_clocks port-latency check_hold_buffers check_routing check_vt \
                  check_resets check_scan scan-shift reset-sim-final
 
-.PHONY: signoff signoff-release signoff-run reset-sim-final
+.PHONY: signoff signoff-release signoff-run reset-sim-final steps
 
-# Once the release database is built, release 1.2's checks and revision
-# 2's ECO with its checks run side by side, each with its own log; the
-# abstracts are compared when both are done
+# Once the release database is built, the ECO's stages run beside the
+# release's checks on its database. The detailed router holds about
+# 32 GB, and a sign-off command beside it was killed for memory in run
+# 26b, so the two sign-off commands wait for the ECO's database and then
+# run one after the other, beside the release's simulations and the
+# ECO's project checks. The abstracts are compared at the end.
+RELEASE_DB_STEPS  := $(filter-out signoff-run scan-shift reset-sim-final,$(SIGNOFF_STEPS))
+RELEASE_SIM_STEPS := scan-shift reset-sim-final
+
 signoff: $(FINAL_GDS) power-sources
-	@echo "signoff: release checks in build/signoff-release.log, revision 2 in build/signoff-eco1.log"; \
-	$(MAKE) --no-print-directory signoff-release > build/signoff-release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-eco1 > build/signoff-eco1.log 2>&1; eco=$$?; \
-	wait $$release; release_status=$$?; \
+	@echo "signoff: logs build/signoff-release.log, build/signoff-eco1.log, build/signoff-commands.log"; \
+	$(MAKE) --no-print-directory eco1-final > build/signoff-eco1-build.log 2>&1 & eco_build=$$!; \
+	$(MAKE) --no-print-directory steps LABEL=signoff-release STEPS="$(RELEASE_DB_STEPS)" STEP_ARGS="$(FINAL_CHECKS)" \
+	  > build/signoff-release.log 2>&1; release_db=$$?; \
+	wait $$eco_build; eco_build=$$?; \
+	$(MAKE) --no-print-directory steps LABEL=signoff-commands STEPS="signoff-run signoff-run-eco1" \
+	  > build/signoff-commands.log 2>&1 & commands=$$!; \
+	$(MAKE) --no-print-directory steps LABEL=signoff-release-sim STEPS="$(RELEASE_SIM_STEPS)" STEP_ARGS="$(FINAL_CHECKS)" \
+	  >> build/signoff-release.log 2>&1; release_sim=$$?; \
+	$(MAKE) --no-print-directory steps LABEL=signoff-eco1 STEPS="$(ECO1_STEPS)" STEP_ARGS="$(ECO1_CHECKS)" \
+	  > build/signoff-eco1.log 2>&1; eco=$$?; \
+	wait $$commands; commands=$$?; \
 	$(MAKE) --no-print-directory abstract-compare; compare=$$?; \
-	grep -hE '^signoff(-release|-eco1)?: |^SIGNOFF ' build/signoff-release.log build/signoff-eco1.log; \
-	echo "signoff: release $$release_status, revision 2 $$eco, abstracts $$compare"; \
-	test $$release_status -eq 0 -a $$eco -eq 0 -a $$compare -eq 0
+	grep -hE '^signoff-[a-z0-9-]+: [0-9]+ passed|^SIGNOFF ' build/signoff-release.log build/signoff-eco1.log build/signoff-commands.log; \
+	echo "signoff: ECO build $$eco_build, release checks $$release_db and $$release_sim, revision 2 checks $$eco, sign-off commands $$commands, abstracts $$compare"; \
+	test $$eco_build -eq 0 -a $$release_db -eq 0 -a $$release_sim -eq 0 -a $$eco -eq 0 -a $$commands -eq 0 -a $$compare -eq 0
 
 signoff-release: $(FINAL_GDS) power-sources
+	@$(MAKE) --no-print-directory steps LABEL=signoff-release STEPS="$(SIGNOFF_STEPS)" STEP_ARGS="$(FINAL_CHECKS)"
+
+# Runs each of STEPS with STEP_ARGS, goes on past a failure, and counts
+steps:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff-release: $$step"; \
-	  if $(MAKE) --no-print-directory $$step $(FINAL_CHECKS); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff-release: $$step failed"; fi; \
+	for step in $(STEPS); do \
+	  echo "$(LABEL): $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(STEP_ARGS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$(LABEL): $$step failed"; fi; \
 	done; \
-	echo "signoff-release: $$passed passed, $$failed failed"; \
+	echo "$(LABEL): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv

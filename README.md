@@ -314,7 +314,8 @@ four-state reset simulation, the flow through placement, the project's
 floorplan, reset-net and threshold-voltage checks, the scan stitch with its
 check, `signoff run --early` on the stitched database, and the patched
 bench of revision 2 with its coverage and mutants (`make bench-eco1`,
-which applies the patch first). It ends with a line counting the steps
+which applies the patch first), and the bench of the patched LLR mapper
+alone (`make eco1-mapper-test`). It ends with a line counting the steps
 passed and failed, and takes about 15 minutes.
 `.ci/run` installs what it needs and calls it.
 
@@ -346,17 +347,24 @@ it on a machine of 47 GB. `make
 power-sources` writes the IR-drop feed points, one per rail every 50 um on
 the M9 straps, into `signoff/kerikeri_llr.power.toml`.
 
-Since revision 2, `make signoff` runs release 1.2's sign-off and project
-checks (`make signoff-release`, log `build/signoff-release.log`) beside
-the ECO's stages and their checks (`make signoff-eco1`, log
-`build/signoff-eco1.log`), and compares the two abstracts at the end
-(`make abstract-compare`). `make signoff-eco1` runs the sign-off command
-beside the project checks, and prints its output after theirs. The ECO's stages are `make eco1-src`,
+Since revision 2, `make signoff` builds the ECO's database beside
+release 1.2's project checks on the release's database. The two
+sign-off commands (`make signoff-run` and `make signoff-run-eco1`) wait
+for the ECO's detailed route, since the sign-off command was killed for
+memory beside a route in run 26b, and then run one after the other
+beside the release's simulations and the ECO's project checks. The logs
+are `build/signoff-release.log`, `build/signoff-eco1.log` and
+`build/signoff-commands.log`, and the abstracts are compared at the end
+(`make abstract-compare`). `make signoff-release` and `make signoff-eco1`
+run one configuration's steps alone; the second starts the sign-off
+command beside the project checks and prints its output after theirs.
+The ECO's stages are `make eco1-src`,
 `eco1-synth`, `eco1-edit`, `eco1-route` and `eco1-final`, under
 `build/eco1/`; `make eco1-frozen` copies the edit stage's frozen table into
 `signoff/kerikeri_llr_eco1.frozen.toml`, and `make
 eco1-bench-release-rtl` runs the patched bench on release 1.2's RTL,
-where it must fail.
+where it must fail, as `make eco1-mapper-test-release-rtl` must with the
+mapper's bench on release 1.2's mapper.
 
 `make layout-image` writes the routed pictures in `runs/` from the final
 database. `make balance-trial` delays the early `core_clk` subtrees of a
