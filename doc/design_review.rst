@@ -334,10 +334,12 @@ each finding, its severity, the fix and what covers it.
        runs with requests beyond 287 in mid-traffic
    * - R32
      - A bank read enable left on for a request beyond the codeword shows
-       at no port, since the beat is zeroed by the pipeline's readable
-       flag, so no bench can see it.
+       at no port of the block, since the beat is zeroed by the pipeline's
+       readable flag, so the top-level bench cannot see it.
      - Note
      - None in the design. A hand mutant that drops the range term from the
-       read enables alone survives the bench, and the equivalence check is
-       what holds the netlist to the RTL there.
-     - Record of the ECO, section on tests
+       read enables alone survives the top-level bench, so the mapper has a
+       bench of its own that sees the read enables, and the equivalence
+       check holds the netlist to the RTL there.
+     - ``make eco1-mapper-test``, which fails on that mutant and on
+       release 1.2's mapper (record of the ECO, section on tests)

@@ -1,9 +1,9 @@
 .. ====================================================================
-.. eco1.rst   runs E1 and E2: revision 2 as an ECO on release 1.2
+.. eco1.rst   runs E1 to E3: revision 2 as an ECO
 .. ====================================================================
 
 ===============================================================================
-Runs E1 and E2, revision 2: a read beyond the codeword answered as an error, ECO
+Runs E1 to E3, revision 2: a read beyond the codeword answered as an error, ECO
 ===============================================================================
 
 1 What was run
@@ -30,9 +30,12 @@ date. What was run:
   3c88072), on the same build folder, then the sign-off command twice
   more on E2's database, once plain and once with ``--release``
   (sections 6 and 7).
+- Run E3: the route stage of commit 46f08e4, which buffers the pin at its
+  slew limit before the first route, on the same build folder, then
+  ``make signoff-eco1`` (section 8).
 - The patched bench on release 1.2's RTL (``make eco1-bench-release-rtl``),
   ten hand mutants of the new logic, and one reading of the change by a
-  reviewer (section 8).
+  reviewer (section 9).
 
 2 The change and its edge
 =========================
@@ -330,7 +333,62 @@ Run E2 is revision 2's first candidate that passes. It is not release
 1.3: that needs ``make signoff`` from a fresh clone with an empty build
 folder and home folder, which has not been run.
 
-8 Tests
+8 Run E3, one detailed route
+============================
+
+The second detailed route of E1 and E2 came from one pin, ``_101358_/A2``,
+that release 1.2 left 0.1 ps under its slew limit at SS and that the
+first route beside it pushed over (section 6). The route stage of commit
+46f08e4 therefore buffers, in its first round and before the route, each
+cell pin within ``ECO1_SLEW_MARGIN_PS`` (1 ps) of its limit at SS, on the
+release's parasitics with placement estimates for the touched nets. On
+run 28's database only that pin stands so near: the next ones are
+``_101871_/C1`` at 318.4 ps and ``_101711_/C1`` at 317.8 ps, and neither
+went over in E1 or E2. Ports, which have no slew limit of their own, are
+left out.
+
+Run E3 ran that stage on the same build folder and edit database as E2,
+at 6 threads, with the continuous-integration run of the same scripts
+beside it for its first 11 minutes:
+
+::
+
+  eco1_route: round 1, 6 pins under the hold margin of 10 ps
+  eco1_route: round 1, 1 pins within 1 ps of the slew limit at SS: _101358_/A2
+  eco1_route: round 1, _050522_, 1 pins behind eco1_slew_1_0_6109 at 109.4 107.3 um
+  eco1_route: round 1, 118 wires removed
+  eco1_route: round 1, 0 router violations
+  eco1_route: round 2, 0 pins under the hold margin of 0 ps
+  eco1_route: round 2, 0 pins over the slew limit at SS:
+  eco1_route: 189 nets routed again in all
+
+The route stage took 2,245 s against E2's 4,615, with one detailed route
+of 1,823 s. The stage's own timing report gave setup at SS of +18.8 ps
+on ``core_clk`` and hold at FF of +3.5 ps on ``core_clk`` and +11.4 ps
+on ``hclk``. ``make signoff-eco1`` then ran every check on E3's
+database. Every project check passed, with these figures:
+
+=========================================  ==============================
+Check                                      Run E3
+=========================================  ==============================
+``core_clk`` skew, insertion at SS         73.9, 310.9 ps
+``core_clk`` skew, insertion at TT         64.0, 245.7 ps
+``core_clk`` skew, insertion at FF         60.9, 209.8 ps
+Hold buffers                               2,160, 219.91 um2, 2.02%
+Scan chains                                806 to 809 flops, 47 pairs
+``core_clk`` input hold at FF              6.5 ps
+``hclk`` input hold at FF                  27.0 ps
+``scan-shift``, ``reset-sim-eco1``         pass
+``check_timing_model``                     pass
+=========================================  ==============================
+
+The sign-off command's own verdict on E3 was not read. Its machine was
+replaced while the command ran, after its mutant step had passed, and
+the build folder went with it. E3's scripts were therefore judged again
+from an empty build folder in run 29, the release run of release 1.3
+(record of run 29).
+
+9 Tests
 =======
 
 The patched bench folds the new checks into the release's 12 runs:
@@ -377,7 +435,7 @@ Mutant                                                         Bench
 range at 256 instead of 288                                    fails, 0 of 12 runs pass
 range at 289 instead of 288                                    fails, 11 of 19 items
 range term dropped from the readability                        fails, 11 of 19 items
-range term dropped from the bank read enables only             passes (design review R32)
+range term dropped from the bank read enables only             passes (design review R32); fails the mapper's bench
 ``read_start`` on the buffer's readability alone               fails, 15 of 19 items
 ``started`` on the buffer's readability alone                  fails, 18 of 19 items
 ``read_error`` on the readability with the range term          fails, 14 of 19 items
@@ -387,9 +445,39 @@ range term dropped from the bank read enables only             passes (design re
 =============================================================  ===================================
 
 The survivor reads a bank for a request beyond the codeword and throws
-the word away: the beat is zeroed by the pipeline's readable flag, so no
-port shows it and no bench can. The equivalence check, against the
-patched netlist, holds the layout to the RTL there. The sign-off
+the word away. The beat is zeroed by the pipeline's readable flag, so no
+port of the block shows it, and the top-level bench may not look inside.
+The mapper therefore got a bench of its own, ``make eco1-mapper-test``
+(commit 64ff9de), which drives the patched mapper alone and checks, for
+every request, the 16 read enables and their addresses two cycles
+later, the start, release and error flags and the beat. In 20,000 random
+cycles after a directed opening it sends 6,028 requests beyond the
+codeword (blocks 288, 291, 447, 448 and 511 among them), on readable and
+unreadable buffers, with and without ``llr_req_last``, and back to back
+with in-range reads:
+
+::
+
+  BENCH PASS 20055 cycles, 7229 reads in range, 6028 beyond the codeword
+
+It fails on the survivor, with one error for each of the 3,951 requests
+beyond the codeword on a readable buffer, and on release 1.2's mapper
+(``make eco1-mapper-test-release-rtl``, 8,183 errors):
+
+::
+
+  ERROR at 21.0 ns, cycle 21: request of cycle 19 (buffer 0, block 288, last 0) beyond the codeword read banks, bank_rd_en 0007
+  ERROR at 23.0 ns, cycle 23: request of cycle 21 (buffer 0, block 511, last 1) beyond the codeword read banks, bank_rd_en 000b
+  ERROR at 29.0 ns, cycle 29: request of cycle 27 (buffer 1, block 291, last 0) beyond the codeword read banks, bank_rd_en 00b0
+
+Three more mutants of the new logic fail it too: the range at 289
+(959 errors), ``range_error`` without ``capture_valid`` (1,078) and
+``read_error`` on the readability with the range term (3,951). The
+bench does not check the address registers of banks that are not read,
+since revision 2 lets a request beyond the codeword move them (design
+review V4); a mutant that changes only their load enable would survive.
+The equivalence check, against the patched netlist, holds the layout to
+the RTL there. The sign-off
 command's own mutant draw on the patched design caught 30 of 30 and 18
 of 20; one of its survivors, ``|set_req_valid`` stuck at 0 in
 ``bridge_ready``, got a test in ``test=readport`` in which AHB table
@@ -402,8 +490,8 @@ requirements, the interface and the specification, and worked its cases
 in simulations of the patched RTL. The findings (design review V1 to V5)
 were all minor or notes, and each has its test or fix.
 
-9 Before and after
-==================
+10 Before and after
+===================
 
 The following table gives release 1.2 (run 28, commit 882c6e5), run E1
 (scripts of 8098caf) and run E2 (scripts of 3c88072) side by side,
@@ -440,7 +528,7 @@ detailed routes moved the trunk's wire there; neither E1's nor E2's
 database was read at that pin. Skew and insertion stay within their
 limits of 80 and 350 ps.
 
-10 Open and unchecked
+11 Open and unchecked
 =====================
 
 - Release 1.3's run, ``make signoff`` from a fresh clone with an empty
