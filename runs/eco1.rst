@@ -532,13 +532,17 @@ limits of 80 and 350 ps.
 =====================
 
 - Release 1.3's run, ``make signoff`` from a fresh clone with an empty
-  build folder and home folder, has not been made; E2 ran on run 28's
-  build folder. By the stage times of run 28 (3 h 27 min to the
-  release's GDS) and E2 (about 80 minutes from the release's database to
-  the ECO's GDS, 34 minutes of checks), it should take about 5 h 25 min.
-- Each build of the ECO takes two detailed routes (section 6), about 33
-  minutes and 31 GB each.
+  build folder and home folder, has not ended; E1 to E3 ran on run 28's
+  build folder. Run 29 started it on a slower machine (record of run 29).
+- E3's sign-off verdict was not read, so E2 is the only ECO database
+  with a ``SIGNOFF PASS``. E3 differs from E2 by one slew buffer placed
+  before the first route instead of after it.
+- E3's route stage takes one detailed route, about 30 minutes and 31 GB
+  on the old machine. A pin that is more than 1 ps under its slew limit
+  before the route and goes over it after would still cost a second.
 - The ``core_clk`` multiplexer's load after the ECO's routes was not
-  read on E2's database.
-- A bank read for a request beyond the codeword shows at no port
-  (design review R32); only equivalence covers it.
+  read on E2's or E3's database.
+- A bank read for a request beyond the codeword shows at no port of the
+  block (design review R32). The mapper's bench checks it; a mutant that
+  changes only the load enable of the address registers of banks that
+  are not read would survive it.
