@@ -34,8 +34,8 @@ date. What was run:
   slew limit before the first route, on the same build folder, then
   ``make signoff-eco1`` (section 8).
 - The patched bench on release 1.2's RTL (``make eco1-bench-release-rtl``),
-  ten hand mutants of the new logic, and one reading of the change by a
-  reviewer (section 9).
+  ten hand mutants of the new logic, the mapper's own bench with four of
+  them, and one reading of the change by a reviewer (section 9).
 
 2 The change and its edge
 =========================

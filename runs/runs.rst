@@ -94,6 +94,12 @@ E1   Revision 2 ECO on run 28's final      sign-off      +18.1     0         +3.
                                            electrical)
 E2   Revision 2 ECO on run 28's final      sign-off,     +18.0     0         +3.4     0         0          22,922
      database, scripts of 3c88072          pass
+E3   Revision 2 ECO on run 28's final      eco route,    +18.8     0         +3.5     0         0          -
+     database, scripts of 46f08e4, one     no verdict
+     detailed route
+29   Commit 46f08e4 from an empty build    @@R29STAGE@@
+     folder, release 1.3 (machine
+     replaced, slower)
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -175,12 +181,17 @@ The runs that decided something are described in these records:
   from an empty build folder with its stages, verdicts and project
   steps, the record's renewal and the release run, and the ``core_clk``
   skew budget read by level on the final database.
-- *Runs E1 and E2, revision 2: a read beyond the codeword answered as an
-  error, ECO* (trial E1a, runs E1 and E2): the edge at which the range is
+- *Runs E1 to E3, revision 2: a read beyond the codeword answered as an
+  error, ECO* (trial E1a, runs E1 to E3): the edge at which the range is
   decided, the netlists compared by simulation, loads on the reset root,
   the ECO's rounds, E1's sign-off with its two misses and their fixes,
-  E2's passing sign-off and its record, the tests on release 1.2's RTL
-  and the hand mutants, and the figures before and after.
+  E2's passing sign-off and its record, E3 with one detailed route, the
+  tests on release 1.2's RTL, the hand mutants and the mapper's own
+  bench, and the figures before and after.
+- *Run 29, release 1.3 started from an empty build folder* (run 29): the
+  release run of revision 2 on a slower machine, its stage times against
+  run 28's, the change to the order of ``make signoff``'s steps, and
+  what is left to run.
 
 The pictures ``eco1_routed.png`` and ``eco1_routed_small.png`` show run
 E2's final database, and ``eco1_added_detail.png`` the band around the

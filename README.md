@@ -114,7 +114,7 @@ Run E1 built the ECO on run 28's build folder with the scripts of commit
 `hwdata[5]`) and `check_hold_buffers` (the ECO's delay cells misnamed);
 the scripts were mended after it. Run E2 built the ECO again with the
 mended scripts (commit 3c88072), on the same build folder (record of runs
-E1 and E2, sections 6 and 7):
+E1 to E3, sections 6 and 7):
 
 - `make signoff-eco1 SIGNOFF_ARGS=--record`: every project check passes,
   and the sign-off command wrote the configuration's rows to
@@ -127,10 +127,24 @@ E1 and E2, sections 6 and 7):
   passes, and with `--release` the same, `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`
   (release bars applied, 0 checks not run).
 
-E2 is revision 2's first candidate that passes. **Release 1.3 is not
-made**: its run, `make signoff` from a fresh clone with an empty build
-folder and home folder, has not been run, so revision 2 is not signed off
-as a release.
+E2's route stage took two detailed routes, the second for a slew buffer
+on a net that the ECO does not touch. Run E3 (commit 46f08e4) buffers
+that pin before the first route, and its route stage took one, 2,245 s
+against 4,615 (section 8 of the same record). Every project check passed
+on E3's database. The sign-off command's verdict on E3 was not read,
+because its machine was replaced while the command ran, and the build
+folder was lost with it.
+
+The mapper has a bench of its own since commit 64ff9de (`make
+eco1-mapper-test`, in the test command). It checks the 16 bank read
+enables, which no port of the block shows, and kills the hand mutant
+that reads a bank for a request beyond the codeword (design review R32).
+
+E2 is revision 2's candidate that passes. **Release 1.3 is not made**.
+Its run, `make signoff` from a fresh clone with an empty build folder and
+home folder, started as run 29 (commit 46f08e4, then 73d8497 for the
+sign-off steps) and @@RUN29STATE@@ Revision 2 is therefore not signed
+off as a release.
 
 The table gives revision 2's figures beside release 1.2's; sign-off's
 unless a project check is named.
@@ -188,7 +202,7 @@ in its commit.
 |---|---|---|---|
 | 1.0 | 5fe99c7 | 25, `make signoff` from an empty build folder, 13,953 s on 8 threads | `SIGNOFF PASS kerikeri_llr: 28 passed`; 12 of 13 project steps pass, `check_clocks` fails on `core_clk`; not signed off |
 | 1.1 | 59a5d17, record f165d71 | 27, `make signoff` from an empty build folder, 15,646 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.0's figures); 12 of 12 project checks pass; after the record's renewal, `--release`: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) |
-| 1.3 | - | - | Not made. Candidate run E2 (scripts of 3c88072, on run 28's build folder): `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`, `--release` on its build: `SIGNOFF PASS` (release bars applied, 0 checks not run); every project check passes on its database; `runs/signoff.csv` has its rows. The release run from a fresh clone has not been made |
+| 1.3 | - | 29, `make signoff` of 46f08e4 from an empty build folder, @@RUN29ROW@@ | Not made. Candidate run E2 (scripts of 3c88072, on run 28's build folder): `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`, `--release` on its build: `SIGNOFF PASS` (release bars applied, 0 checks not run); every project check passes on its database; `runs/signoff.csv` has its rows. Run E3 (46f08e4, one detailed route): every project check passes, sign-off verdict not read |
 | 1.2 | 882c6e5, record 2ebdbfc | 28, `make signoff` from an empty build folder, 16,114 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.1's figures); 12 of 12 project checks pass; after the record's renewal, `--release` on run 28's build: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run). Release 1.1's procedure, with one full run: the release run is run 28 itself, and the record's renewal and the `--release` run judged its build |
 
 Run 26 (commit 15e295d), the first attempt at release 1.1, stopped in
@@ -203,31 +217,32 @@ home folder. Every figure in the table of targets comes from run 28.
 ## Open items
 
 - Release 1.3 is not made (section Revision 2). Its run, `make signoff`
-  from a fresh clone with an empty build folder and home folder, rebuilds
-  release 1.2 and the ECO and must fit in about five and a half hours. By
-  the stage times of run 28 (3 h 27 min to the release's GDS) and run E2
-  (about 80 minutes from the release's database to the ECO's GDS, then
-  34 minutes of checks, the sign-off command beside the project checks),
-  it should take about 5 h 25 min, so it must start at the beginning of
-  a working session. After it, `--release` on its build for both
-  configurations.
-- Each build of the ECO takes two detailed routes of about 33 minutes and
-  31 GB: the first for the edit's nets, the second for a slew buffer on
-  `_050522_`, a net the ECO does not touch, which stood at 319.9 ps in
-  release 1.2 and goes over the limit once the first route runs beside
-  it. A buffer placed there before the first route would save the second;
-  it was not tried.
+  from a fresh clone with an empty build folder and home folder,
+  rebuilds release 1.2 and the ECO. On the machine of run 28 it would
+  have taken about 4 h 50 min with E3's single detailed route. Run 29,
+  on the machine that replaced it, took @@ROUTE29@@ s for the route
+  stage against run 28's 4,188 s, so the whole run would take about
+  @@EST29@@, more than a working session. It must either run on a faster
+  machine or be taken up again from its build folder in a later session,
+  since each stage is redone only when its inputs change (record of run
+  29).
+- E3's sign-off verdict was not read (section Revision 2): until run 29
+  ends, E2 is the only ECO database with a `SIGNOFF PASS`, and E3's
+  scripts, which run 29 uses, have passed only the project checks.
 - The ECO's cone script compares the netlists by simulation and falls
   back to structure for nearly constant nets, so `enable_write`, whose
   function is unchanged, was copied needlessly (4 cells). Only the
   equivalence check proves the edit.
 - A bank read enable left on for a request beyond the codeword shows at
-  no port: a hand mutant that drops the range term from the read enables
-  alone survives the bench (design review R32).
+  no port, so a hand mutant that drops the range term from the read
+  enables alone survives the top-level bench. The mapper's own bench
+  kills it (design review R32). A mutant that changes only the load
+  enable of the address registers of banks that are not read would
+  survive both benches, since revision 2 lets such a request move them.
 - The `core_clk` tree's arrivals rose by 2 to 4 ps in the ECO (skew 74.7
-  ps at SS against 73.2, runs E1 and E2): in trial E1a the detailed
-  routes had moved the trunk's wire at the clock multiplexer; E2's
-  database was not read at that pin (record of runs E1 and E2).
+  ps at SS against 73.2, runs E1 and E2, 73.9 ps in E3): in trial E1a the detailed
+  routes had moved the trunk's wire at the clock multiplexer; neither
+  E2's nor E3's database was read at that pin (record of runs E1 to E3).
 
 - Hold is at its thinnest at FF: +3.6 ps in both modes on the scan hop
   from `g_channel[0].u_crossbar.bank_wr_data[46]` to
