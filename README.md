@@ -142,8 +142,7 @@ that reads a bank for a request beyond the codeword (design review R32).
 
 E2 is revision 2's candidate that passes. **Release 1.3 is not made**.
 Its run, `make signoff` from a fresh clone with an empty build folder and
-home folder, started as run 29 (commit 46f08e4, then 73d8497 for the
-sign-off steps) and @@RUN29STATE@@ Revision 2 is therefore not signed
+home folder, started as run 29 (commit 46f08e4) and had finished the ECO stage (its figures equal run 28's) and was in `eco_vt` when the working session ended, at about 22:25 UTC. Its machine is about half as fast as run 28's (record of run 29). Revision 2 is therefore not signed
 off as a release.
 
 The table gives revision 2's figures beside release 1.2's; sign-off's
@@ -202,7 +201,7 @@ in its commit.
 |---|---|---|---|
 | 1.0 | 5fe99c7 | 25, `make signoff` from an empty build folder, 13,953 s on 8 threads | `SIGNOFF PASS kerikeri_llr: 28 passed`; 12 of 13 project steps pass, `check_clocks` fails on `core_clk`; not signed off |
 | 1.1 | 59a5d17, record f165d71 | 27, `make signoff` from an empty build folder, 15,646 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.0's figures); 12 of 12 project checks pass; after the record's renewal, `--release`: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) |
-| 1.3 | - | 29, `make signoff` of 46f08e4 from an empty build folder, @@RUN29ROW@@ | Not made. Candidate run E2 (scripts of 3c88072, on run 28's build folder): `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`, `--release` on its build: `SIGNOFF PASS` (release bars applied, 0 checks not run); every project check passes on its database; `runs/signoff.csv` has its rows. Run E3 (46f08e4, one detailed route): every project check passes, sign-off verdict not read |
+| 1.3 | - | 29, `make signoff` of 46f08e4 from an empty build folder, stages to the ECO stage done (equal to run 28's), stopped in `eco_vt` when the working session ended | Not made. Candidate run E2 (scripts of 3c88072, on run 28's build folder): `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`, `--release` on its build: `SIGNOFF PASS` (release bars applied, 0 checks not run); every project check passes on its database; `runs/signoff.csv` has its rows. Run E3 (46f08e4, one detailed route): every project check passes, sign-off verdict not read |
 | 1.2 | 882c6e5, record 2ebdbfc | 28, `make signoff` from an empty build folder, 16,114 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.1's figures); 12 of 12 project checks pass; after the record's renewal, `--release` on run 28's build: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run). Release 1.1's procedure, with one full run: the release run is run 28 itself, and the record's renewal and the `--release` run judged its build |
 
 Run 26 (commit 15e295d), the first attempt at release 1.1, stopped in
@@ -220,9 +219,9 @@ home folder. Every figure in the table of targets comes from run 28.
   from a fresh clone with an empty build folder and home folder,
   rebuilds release 1.2 and the ECO. On the machine of run 28 it would
   have taken about 4 h 50 min with E3's single detailed route. Run 29,
-  on the machine that replaced it, took @@ROUTE29@@ s for the route
+  on the machine that replaced it, took 9,415 s for the route
   stage against run 28's 4,188 s, so the whole run would take about
-  @@EST29@@, more than a working session. It must either run on a faster
+  11 h, more than a working session. It must either run on a faster
   machine or be taken up again from its build folder in a later session,
   since each stage is redone only when its inputs change (record of run
   29).
@@ -357,8 +356,9 @@ command and 32 in the project's steps after it, 15 of them in the scan
 shift simulation (8 to build the model of the final netlist, 6 to run
 it). Run 27 took 4 h 21 min with one round of `eco_wire`,
 sharing the machine with another run, and run 25 took 3 h 53 min
-alone. The detailed router takes about 32 GB: run no second route beside
-it on a machine of 47 GB. `make
+alone. On the machine of run 29 every stage took about twice as long
+(the route stage 9,415 s against 4,188). The detailed router takes about
+32 GB: run no second route beside it on a machine of 47 GB. `make
 power-sources` writes the IR-drop feed points, one per rail every 50 um on
 the M9 straps, into `signoff/kerikeri_llr.power.toml`.
 
