@@ -30,7 +30,7 @@ The machine had been replaced before the run, and the build folders of
 runs 28 and E3 were lost with the old one. On the new machine every
 stage took about twice as long as in run 28, and the route stage 2.25
 times (section 3), so the run could not end within the working session
-in which it started. Run 29 had finished the ECO stage (its figures equal run 28's) and was in ``eco_vt`` when the working session ended, at about 22:25 UTC. The end of the session
+in which it started. Run 29 had finished the ECO stage and ``eco_vt`` (their figures equal run 28's) and was in ``eco_wire`` when the working session ended, at about 22:25 UTC. The end of the session
 stopped it, so it has no verdict, and release 1.3 is not made.
 
 2 The order of make signoff's steps
@@ -69,13 +69,15 @@ place, stitch                  205         110
 cts, hold_shift                815         440
 route                          9,415       4,188
 eco, hold_shift, eco_route     8,611       3,772
+eco_vt_skew, eco_vt            225         134
 =============================  ==========  ========
 
 Every figure that run 29 reached equals run 28's: the tree stage's 1,825
 hold buffers and the shift step's 4, the global route's 629,422 um, the
 route stage's slack (setup at SS +16.8 ps on ``core_clk``, hold at SS
 +20.8 ps and at FF -0.0 ps on one endpoint) with 0 router violations, and the ECO stage's 79 hold buffers and
-slack (setup at SS +17.3 ps, hold at SS +21.3 ps and at FF +3.6 ps).
+slack (setup at SS +17.3 ps, hold at SS +21.3 ps and at FF +3.6 ps),
+and ``eco_vt``'s 17 swaps.
 The flow repeats at a fixed thread count, so the machine changed only
 the time. The detailed route held 33 GB at its peak.
 

@@ -97,9 +97,9 @@ E2   Revision 2 ECO on run 28's final      sign-off,     +18.0     0         +3.
 E3   Revision 2 ECO on run 28's final      eco route,    +18.8     0         +3.5     0         0          -
      database, scripts of 46f08e4, one     no verdict
      detailed route
-29   Commit 46f08e4 from an empty build    eco, then     +17.3     0         +3.6     0         0          -
+29   Commit 46f08e4 from an empty build    eco_vt, then  +17.3     0         +3.6     0         0          -
      folder, release 1.3 (machine          stopped in
-     replaced, slower)                     eco_vt
+     replaced, slower)                     eco_wire
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records

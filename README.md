@@ -142,7 +142,7 @@ that reads a bank for a request beyond the codeword (design review R32).
 
 E2 is revision 2's candidate that passes. **Release 1.3 is not made**.
 Its run, `make signoff` from a fresh clone with an empty build folder and
-home folder, started as run 29 (commit 46f08e4) and had finished the ECO stage (its figures equal run 28's) and was in `eco_vt` when the working session ended, at about 22:25 UTC. Its machine is about half as fast as run 28's (record of run 29). Revision 2 is therefore not signed
+home folder, started as run 29 (commit 46f08e4) and had finished the ECO stage and `eco_vt` (their figures equal run 28's) and was in `eco_wire` when the working session ended, at about 22:25 UTC. Its machine is about half as fast as run 28's (record of run 29). Revision 2 is therefore not signed
 off as a release.
 
 The table gives revision 2's figures beside release 1.2's; sign-off's
@@ -201,7 +201,7 @@ in its commit.
 |---|---|---|---|
 | 1.0 | 5fe99c7 | 25, `make signoff` from an empty build folder, 13,953 s on 8 threads | `SIGNOFF PASS kerikeri_llr: 28 passed`; 12 of 13 project steps pass, `check_clocks` fails on `core_clk`; not signed off |
 | 1.1 | 59a5d17, record f165d71 | 27, `make signoff` from an empty build folder, 15,646 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.0's figures); 12 of 12 project checks pass; after the record's renewal, `--release`: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) |
-| 1.3 | - | 29, `make signoff` of 46f08e4 from an empty build folder, stages to the ECO stage done (equal to run 28's), stopped in `eco_vt` when the working session ended | Not made. Candidate run E2 (scripts of 3c88072, on run 28's build folder): `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`, `--release` on its build: `SIGNOFF PASS` (release bars applied, 0 checks not run); every project check passes on its database; `runs/signoff.csv` has its rows. Run E3 (46f08e4, one detailed route): every project check passes, sign-off verdict not read |
+| 1.3 | - | 29, `make signoff` of 46f08e4 from an empty build folder, stages to `eco_vt` done (equal to run 28's), stopped in `eco_wire` when the working session ended | Not made. Candidate run E2 (scripts of 3c88072, on run 28's build folder): `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`, `--release` on its build: `SIGNOFF PASS` (release bars applied, 0 checks not run); every project check passes on its database; `runs/signoff.csv` has its rows. Run E3 (46f08e4, one detailed route): every project check passes, sign-off verdict not read |
 | 1.2 | 882c6e5, record 2ebdbfc | 28, `make signoff` from an empty build folder, 16,114 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.1's figures); 12 of 12 project checks pass; after the record's renewal, `--release` on run 28's build: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run). Release 1.1's procedure, with one full run: the release run is run 28 itself, and the record's renewal and the `--release` run judged its build |
 
 Run 26 (commit 15e295d), the first attempt at release 1.1, stopped in
