@@ -140,9 +140,12 @@ eco1-mapper-test`, in the test command). It checks the 16 bank read
 enables, which no port of the block shows, and kills the hand mutant
 that reads a bank for a request beyond the codeword (design review R32).
 
-E2 is revision 2's candidate that passes. **Release 1.3 is not made**.
-Its run, `make signoff` from a fresh clone with an empty build folder and
-home folder, started as run 29 (commit 46f08e4) and had finished the ECO stage and `eco_vt` (their figures equal run 28's) and was in `eco_wire` when the working session ended, at about 22:25 UTC. Its machine is about half as fast as run 28's (record of run 29). Revision 2 is therefore not signed
+E2 is revision 2's candidate that passes. **Release 1.3 is not made**. Its
+run, `make signoff` from a fresh clone with an empty build folder and home
+folder, started as run 29 (commit 46f08e4) and had finished the ECO stage
+and `eco_vt` (their figures equal run 28's) and was in `eco_wire` when the
+working session ended, at about 22:25 UTC. Its machine is about half as
+fast as run 28's (record of run 29). Revision 2 is therefore not signed
 off as a release.
 
 The table gives revision 2's figures beside release 1.2's; sign-off's
