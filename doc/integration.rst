@@ -81,12 +81,13 @@ hclk       ``h*``           64.5      38.0      24.9
 --------------------------
 
 ``test_mode`` is static: 0 in function and 1 in test. At 1 it selects
-``scan_clk`` at the clock multiplexer of every tree and releases the first
-two stages of every reset synchronizer, so that the resets come from the
-scan chains. The controller ties it low in function. ``scan_en`` selects
-the scan input of every scan flop and forces every clock gate on; it is
-0 in function and in capture. Both are held by case analysis in the
-constraints of the ``func`` mode.
+``scan_clk`` at the clock multiplexer of every tree and holds the reset of
+every domain inactive (specification, section 4.2), so no reset can be
+driven from the scan chains and the reset terms are not tested by scan.
+The controller ties it low in function. ``scan_en`` selects the scan input
+of every scan flop and forces every clock gate on; it is 0 in function and
+in capture. Both are held by case analysis in the constraints of the
+``func`` mode.
 
 ``scan_clk`` reaches the four trees through their multiplexers. The
 channel and AHB trees are shorter than the core tree, so a chain of
@@ -100,7 +101,7 @@ and the three chains.
 
 The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, k from 0 to 15,
 with 806 or 807 flops each (12,902 in all), and a lockup latch at each of
-the 3 hops between trees. The first two stages of the 8 reset
+the 3 hops between trees. The eight asynchronous stages of the four reset
 synchronizers are off the chains. The stitch orders the flops by place,
 and once the tree is built the tree stage orders each chain again by leaf
 cluster, keeping each chain's flops, ends and lockup latches

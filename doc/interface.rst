@@ -34,6 +34,7 @@ chN_sop             1      in   First word of a page
 chN_eop             1      in   Last word of a page
 chN_data            32     in   Word
 chN_almost_full     1      out  The PHY must stop within 8 more words
+                                after first sampling it high (see 3)
 ==================  =====  ===  ==========================================
 
 Inputs change no earlier than 60 ps and settle by 560 ps after the rising
@@ -128,9 +129,9 @@ Outputs                      -                                   10
 
 A request is on the pins in cycle ``c`` when ``llr_req_valid`` is high there,
 and the block answers with ``llr_rsp_valid`` high and the beat on
-``llr_rsp_data`` in cycle ``c+5``, without exception and without
-back-pressure. One request can be made in every cycle. ``llr_rsp_valid`` is
-low in cycles that answer no request.
+``llr_rsp_data`` in cycle ``c+5``, without back-pressure. Only a core
+reset drops requests, as given below. One request can be made in every
+cycle. ``llr_rsp_valid`` is low in cycles that answer no request.
 
 Cell ``c`` (0 to 63) of block ``i`` is cell ``64*i + c`` of the codeword. Its
 sense-region index is ``x = 4*hard + 2*soft1 + soft2``, and its LLR is bits
@@ -164,9 +165,13 @@ codeword.
 
 While ``llr_rsp_valid`` is low, ``llr_rsp_data`` holds the last beat, and
 while ``cw_valid`` is low, ``cw_desc`` holds the last descriptor. Both are
-zero after reset. A core reset drops the requests in flight: a request made
-during the reset or in the five cycles before it gets no beat. A release of a buffer whose descriptor has not been accepted takes
-effect when the descriptor is accepted.
+zero after reset. A core reset drops the requests in flight. Every request
+is answered except those made in a cycle that ends on a ``core_clk`` edge
+from the second edge before ``core_rst_n`` falls to the fourth edge after it
+rises. The edges are counted from the pin, and a change of the pin close to
+an edge may count from the next edge. A release of a buffer whose
+descriptor has not been accepted takes effect when the descriptor is
+accepted.
 
 2.2 Descriptor
 --------------
@@ -195,11 +200,15 @@ Bits        Field           Value
 ===============
 
 A word is taken in each cycle of ``chN_rclk`` where ``chN_valid`` is high.
-After ``chN_almost_full`` rises the PHY may send at most 8 more words. The
-block drops words while the FIFO is full, while the channel is in reset or
-flush, and after a flush until the next word with ``chN_sop``. Almost-full is
-high through reset and flush, so the channel accepts no transfer while the
-logic behind it is in reset.
+The PHY may send at most 8 more words after the ``chN_rclk`` edge at which
+it first samples ``chN_almost_full`` high. The block drops words while the
+FIFO is full, while the channel is in reset or flush, and after a flush
+until the next word with ``chN_sop``. Almost-full is high through reset and
+flush, so the channel accepts no transfer while the logic behind it is in
+reset. After a reset of the channel or of the core the PHY must start a
+page only once it has seen almost-full low. A page whose first word is
+sent while almost-full is still high can be dropped whole, and it is not
+counted.
 
 4 Registers
 ===========
@@ -231,8 +240,10 @@ the bits of ``STATUS`` above its last field (31:5 in revision 1, 31:6 in
 revision 2) are ignored and answered OKAY. A read of
 ``IRQ_ENABLE`` right after a write to it returns the new value. A size other than 32 bits is answered
 with ERROR. An access to the core domain is answered with ERROR when the core
-is in reset as it starts, or enters reset before it completes. An ERROR takes
-the usual two cycles with ``hreadyout`` low in the first.
+is in reset as it starts, or enters reset before it completes. A table or
+``STATUS`` write that gets ERROR because the core entered reset before it
+completed may or may not have taken effect. An ERROR takes the usual two
+cycles with ``hreadyout`` low in the first.
 
 4.2 Register fields
 -------------------
@@ -297,8 +308,9 @@ Read in cycle ``c+5`` after a readable read      Zero beat, read error bit: the 
 with ``llr_req_last`` in cycle ``c``             free when the request is judged
 Release while earlier reads are in the pipeline  Earlier reads complete with the buffer's
                                                  data and LLR set
-Release before the descriptor is accepted        The buffer stays ready until the descriptor
-                                                 is accepted, then becomes free
+Release before the descriptor is accepted        The buffer stays readable, in state reading,
+                                                 until the descriptor is accepted, then becomes
+                                                 free
 AHB table write and an LLR-set fetch in the      The fetch is served first and reads the old
 same cycle                                       value
 AHB write to a group while a page of that        The page keeps the set it fetched when it

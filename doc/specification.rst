@@ -134,8 +134,8 @@ completed with zero cells.
 
 The following table lists every format error and its outcome. A header error
 discards the page before it claims a buffer. The other errors are reported in
-the page's descriptor, and the cells of such a page are undefined, but the
-page still writes all 864 plane words and completes normally.
+the page's descriptor, and the page still writes all 864 plane words, with
+the cells that the table gives, and completes normally.
 
 ================================  ==============================================
 Error                             Outcome
@@ -437,11 +437,12 @@ The mapper reports the first read of a ready buffer, which moves it to
 reading, and a release, which frees it. A release of a buffer whose
 descriptor has not yet been accepted takes effect when it is accepted.
 
-After reset buffer 0 is claimed first. A buffer becomes ready two cycles after
-its last write, and only once its LLR-set request has been granted. If both
-buffers complete in one cycle the older claim goes first. ``claim_ready`` is
-low and writes are not counted during ``flush``. A read start or release for
-a buffer that is neither ready nor reading is ignored.
+After a core reset buffer 0 is claimed first, and a flush keeps the order.
+A buffer becomes ready two cycles after its last write, and only once its
+LLR-set request has been granted. If both buffers complete in one cycle the
+older claim goes first. ``claim_ready`` is low and writes are not counted
+during ``flush``. A read start or release for a buffer that is neither
+ready nor reading is ignored.
 
 On ``flush`` every filling buffer of the channel becomes free and its LLR-set
 request is withdrawn, and ready and reading buffers are kept with their
@@ -531,7 +532,8 @@ arbiter serves the two channels in turn and drives ``cw_valid`` and
 ``cw_desc`` from registers. It loads a descriptor only while its output
 register is empty, and returns ``desc_ready`` to the owning channel one cycle
 after ``cw_valid`` and ``cw_ready`` meet at the pins, so a buffer released
-before its descriptor is accepted stays ready until then.
+before its descriptor is accepted stays readable, in state reading, until
+the descriptor is accepted, then becomes free.
 
 Each bank's address register loads only when that bank is read, which
 keeps the address pins of unread banks still. In revision 2 it loads with
@@ -750,11 +752,12 @@ chN_rst_n       Resets channel N's write side and raises its almost-full. After
                 each counted as a dropped page with the status bit and
                 interrupt. Ready and reading buffers, their descriptors and the
                 other channel are not affected.
-core_rst_n      Resets all core logic: every buffer becomes free, all counters
-                and status bits clear, and the read and descriptor ports accept
-                nothing. Both channels' write sides are asked to flush over the
-                handshake. AHB accesses to the table and core registers return
-                ERROR while the core is in reset.
+core_rst_n      Resets all core logic except the LLR table, which keeps its
+                contents through every reset. Every buffer becomes free, all
+                counters and status bits clear, and the read and descriptor
+                ports accept nothing. Both channels' write sides are asked to
+                flush over the handshake. AHB accesses to the table and core
+                registers return ERROR while the core is in reset.
 hresetn         Resets the AHB slave and the enable register. A bridge access
                 that the core has already sampled completes with its own address
                 and data, and the handshake returns to idle from either side.
@@ -836,7 +839,7 @@ arrive.
 ======================================================  =========
 Source                                                  Words
 ======================================================  =========
-PHY allowance after almost-full rises                   8
+PHY allowance after almost-full is sampled high         8
 Almost-full register                                    1
 Pin capture and word pair registers                     2
 Level counted from the registered write pointer         1
