@@ -12,8 +12,11 @@ differs is changed. A net of a changed cone whose value equals that of
 a release net is taken from the database, where that net still has its
 name and driver; the rest is copied as new cells. Nets that are nearly
 constant over the patterns are matched by structure instead, since a
-rare term can look constant. The equivalence check on the edited
-database, not this script, proves the result.
+rare term can look constant. A match by value between cones of
+different structure must also hold over CONFIRM_ROUNDS more sets of
+patterns, since a rare term inside a busy cone (a 10-bit count at one
+value, say) can differ in none of the first. The equivalence check on
+the edited database, not this script, proves the result.
 """
 
 import argparse
@@ -30,6 +33,7 @@ PREFIX = "eco1_"
 WIDTH = 1 << 16
 MASK = (1 << WIDTH) - 1
 SPARSE = 64
+CONFIRM_ROUNDS = 32
 
 
 def read_functions(paths, masters):
@@ -107,15 +111,17 @@ class ConeValues:
 class Simulator(ConeValues):
     """Values of every net over WIDTH random patterns."""
 
-    def __init__(self, netlist, key_of, functions):
+    def __init__(self, netlist, key_of, functions, salt=0):
         super().__init__(netlist, key_of)
         self.functions = functions
+        self.salt = salt
 
     def undriven(self, net):
         return 0
 
     def leaf(self, key):
-        return random.Random(hashlib.sha1(repr(key).encode()).digest()).getrandbits(WIDTH)
+        seed = repr(key) if self.salt == 0 else repr((self.salt, key))
+        return random.Random(hashlib.sha1(seed.encode()).digest()).getrandbits(WIDTH)
 
     def gate(self, inst, pin, values):
         master = self.netlist.masters[inst]
@@ -251,13 +257,22 @@ def main():
     functions = read_functions(args.liberty, masters)
     release_sim = Simulator(release, register_key, functions)
     patched_sim = Simulator(patched, patched_key, functions)
+    release_rounds = [Simulator(release, register_key, functions, salt) for salt in range(1, CONFIRM_ROUNDS + 1)]
+    patched_rounds = [Simulator(patched, patched_key, functions, salt) for salt in range(1, CONFIRM_ROUNDS + 1)]
+
+    def confirmed(release_net, patched_net):
+        """A match by value, held over the further rounds unless both
+        cones have the same structure."""
+        if release_sig.of(release_net) == patched_sig.of(patched_net):
+            return True
+        return all(old.of(release_net) == new.of(patched_net) for old, new in zip(release_rounds, patched_rounds))
 
     def same(release_net, patched_net):
         old = release_sim.of(release_net)
         new = patched_sim.of(patched_net)
         if sparse(old) or sparse(new):
             return release_sig.of(release_net) == patched_sig.of(patched_net)
-        return old == new
+        return old == new and confirmed(release_net, patched_net)
 
     # Release nets by value, and by structure for the nearly constant ones
     release_by_value = {}
@@ -273,7 +288,10 @@ def main():
         value = patched_sim.of(patched_net)
         if sparse(value):
             return release_by_sig.get(patched_sig.of(patched_net))
-        return release_by_value.get(value)
+        twin = release_by_value.get(value)
+        if twin is not None and not confirmed(twin, patched_net):
+            return None
+        return twin
 
     # ------------------------------------------------------------------
     # Changed endpoints
