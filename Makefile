@@ -501,6 +501,7 @@ MODEL_CASES ?= SS_func TT_func FF_func SS_shift FF_shift
 
 VIEW_MODELS := $(foreach case,$(MODEL_CASES),$(VIEWS_DIR)/$(TOP)_$(case).lib)
 VIEW_SDCS   := $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+VIEW_CONSTRAINTS ?= constraints
 VIEW_COPIES := $(foreach kind,odb def gds spef,$(VIEWS_DIR)/$(TOP).$(kind))
 
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
@@ -525,7 +526,7 @@ $(VIEW_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%_interface.sdc
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_CONSTRAINTS)/%_interface.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 

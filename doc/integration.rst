@@ -36,7 +36,10 @@ all four trees through a multiplexer at each root when ``test_mode`` is high.
 Every reset input is asynchronous and active low. The block's flops have
 synchronous resets behind a reset synchronizer in each domain, so the PHYs and
 the controller must run their clocks for at least 8 cycles while a reset of
-their domain is asserted.
+their domain is asserted. Revision 2 also needs ``hresetn`` to rise after an
+``hclk`` rising edge, as AHB-Lite gives, since its AHB slave leaves reset on
+the first edge at which the pin is high. The interface constraints bound the
+pin's paths by 1 ns from that edge.
 
 2.1 Clock latency at the ports
 ------------------------------

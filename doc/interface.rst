@@ -8,9 +8,12 @@ Kerikeri-LLR interface
 
 Two revisions of the block exist. Revision 2 answers a read of a block
 beyond the codeword (288 to 511) as an error and reports it in a status
-bit of its own, where revision 1 reads an aliased address. Firmware tells
-them apart by the version field of ``ID``. Everything else is the same in
-both, and this document gives the differences where they arise.
+bit of its own, where revision 1 reads an aliased address. Revision 2 also
+keeps the truncated and overlong flags of a page whose last entries are
+padding, and performs an AHB access made right after ``hresetn`` rises,
+which revision 1 can lose. Firmware tells them apart by the version field
+of ``ID``. Everything else is the same in both, and this document gives
+the differences where they arise.
 
 1 Ports
 =======
@@ -76,7 +79,7 @@ The AHB-Lite slave's ports are listed in the following table. Inputs have
 Port                Width  Dir  Function
 ==================  =====  ===  ==========================================
 hclk                1      in   Fabric clock, 400 MHz
-hresetn             1      in   AHB reset, active low, asynchronous
+hresetn             1      in   AHB reset, active low, see 4.1
 hsel                1      in
 haddr               12     in   Bits 1:0 not used
 htrans              2      in   Bit 1 only, SEQ is taken as NONSEQ
@@ -245,6 +248,14 @@ is in reset as it starts, or enters reset before it completes. A table or
 completed may or may not have taken effect. An ERROR takes the usual two
 cycles with ``hreadyout`` low in the first.
 
+``hresetn`` is asserted asynchronously. It must rise after an ``hclk``
+rising edge and settle before the next, as AHB-Lite gives. In revision 2
+the slave leaves reset on the first ``hclk`` edge at which ``hresetn`` is
+high, so an access whose address phase is sampled on that edge or a later
+one is performed, with the wait states given above. In revision 1 the
+slave leaves reset on the fourth edge, and an access sampled on the first
+to the fourth edge is answered OKAY without wait states and has no effect.
+
 4.2 Register fields
 -------------------
 
@@ -318,7 +329,13 @@ group is in its buffer                           claimed the buffer
 AHB access while the core is in reset            ERROR
 ``hresetn`` during a bridge access               The access completes in the core if the core
                                                  had sampled it, and is lost otherwise
+Access sampled on the first ``hclk`` edge after  Performed, with its usual wait states
+``hresetn`` rises, revision 2                    (revision 1: OKAY without effect up to the
+                                                 fourth edge)
 Descriptors of both channels waiting             Served in turn
+End or start flag that decides a page's flags    The buffer waits for it and the descriptor
+arriving after the page's last write, revision   carries the flag (revision 1: the buffer
+2                                                completes first and the flag is lost)
 ``cw_ready`` held low                            Descriptors wait, one per buffer; pages stop
                                                  when no buffer is free, and almost-full rises
 Core reset with descriptors waiting              Descriptors are lost, all buffers free

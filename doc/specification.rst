@@ -20,8 +20,9 @@ two words into a 64-bit entry and crosses it into the core through a two-clock
 FIFO. A segment parser reads the page header and hands each segment to one of
 ``LANES`` decode lanes. Each lane retires one code per cycle and assembles
 64-bit plane words, which a write crossbar scatters into four banks of the
-channel's filling buffer. When all 864 plane words of a page are written, the
-buffer becomes ready and a descriptor is queued for the decoder. The LLR
+channel's filling buffer. When all 864 plane words of a page are written and
+the end of the page has been seen, the buffer becomes ready and a descriptor
+is queued for the decoder. The LLR
 mapper answers read requests five cycles after they are made, mapping each
 cell's three plane bits through the page's LLR set. Firmware loads the LLR
 table over AHB-Lite.
@@ -318,7 +319,7 @@ lane_entry                    64     out       The entry pushed
 claim_valid, claim_ready      1      out, in   Ask for a buffer
 claim_group, claim_tag        8, 16  out
 claim_buf                     1      in        Buffer granted
-page_flag_valid               1      out       Truncated or overlong page
+page_flag_valid               1      out       End of a page, with its flags
 page_flag_buf                 1      out
 page_flag_truncated           1      out
 page_flag_overlong            1      out
@@ -431,15 +432,22 @@ group and tag, and requests its LLR set from the mapper. Each bank write of
 the buffer is counted, and at 864 words the buffer becomes ready and its
 descriptor is queued. Decode errors from the lanes and the truncated and
 overlong flags from the parser are kept with the buffer until its descriptor
-is built.
+is built. In revision 2 the parser reports the end of every page, with its
+flags, when it takes the page's last data entry or the end or start flag
+that cuts the page short. A page whose last entries are padding can be fully
+written before that, so the buffer waits for the report. In revision 1 a
+clean end is not reported and the buffer does not wait, so the flag of such
+a page is lost if it comes after the last write.
 
 The mapper reports the first read of a ready buffer, which moves it to
 reading, and a release, which frees it. A release of a buffer whose
 descriptor has not yet been accepted takes effect when it is accepted.
 
 After a core reset buffer 0 is claimed first, and a flush keeps the order.
-A buffer becomes ready two cycles after its last write, and only once its
-LLR-set request has been granted. If both buffers complete in one cycle the
+A buffer becomes ready two cycles after its last write, once the end of its
+page has been seen (revision 2), and only once its LLR-set request has been
+granted. A flush drops a buffer that is fully written but still waits for
+the end of its page. If both buffers complete in one cycle the
 older claim goes first. ``claim_ready`` is low and writes are not counted
 during ``flush``. A read start or release for a buffer that is neither
 ready nor reading is ignored.
@@ -597,7 +605,10 @@ has already sampled completes intact through ``hresetn``. The core side
 ignores requests after a core reset until it has seen the request low. The
 hclk side keeps a synchronized copy of the core reset state. An access is
 answered with ERROR when the core is in reset as it starts, or enters reset
-before the access completes.
+before the access completes. In revision 2 the hclk side leaves reset on the
+first ``hclk`` edge at which ``hresetn`` is high (4.3). Every hclk register
+keeps its reset value while the bus is idle, so a release seen one edge
+early changes nothing, and the constraints do not check hold from the pin.
 
 The core side captures the bridge's address and data into its own registers
 when it sees the request. A core register is answered one core cycle later,
@@ -736,7 +747,12 @@ asserts its first two stages asynchronously and releases them on the clock.
 Two further flops of the same domain retime both edges, so every flop behind
 them sees assertion and release on a clock edge and STA times both. The
 reset of a domain therefore takes effect two to three cycles after the pin
-falls and ends four cycles after it rises. No ASAP7 scan flop has an
+falls and ends four cycles after it rises. In revision 2 the hclk side of
+``ahb_regs`` leaves reset with the pin instead, on the first ``hclk`` edge at
+which ``hresetn`` is high, because an AHB-Lite master may start a transfer
+in the cycle after the release. Its reset is ``hrst_n | hresetn``, so it is
+still asserted through the synchronizer, and only the release, which
+AHB-Lite puts after an ``hclk`` edge, comes from the pin. No ASAP7 scan flop has an
 asynchronous reset, so the PHY and the controller must run their clocks for
 at least 8 cycles while the reset is asserted.
 
@@ -761,6 +777,9 @@ core_rst_n      Resets all core logic except the LLR table, which keeps its
 hresetn         Resets the AHB slave and the enable register. A bridge access
                 that the core has already sampled completes with its own address
                 and data, and the handshake returns to idle from either side.
+                In revision 2 an access in the first ``hclk`` cycle after the
+                pin rises is performed, since the slave leaves reset on that
+                edge.
 ==============  =====================================================================
 
 4.4 Flush handshake

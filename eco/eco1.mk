@@ -15,6 +15,8 @@ ECO1_EDIT    := $(ECO1)/edit/$(TOP).odb
 ECO1_ROUTE   := $(ECO1)/eco_wire/$(TOP).odb
 ECO1_FINAL   := $(ECO1)/final/$(TOP).odb
 ECO1_GDS     := $(ECO1)/final/$(TOP).gds
+ECO1_SDC       := $(ECO1_SRC)/constraints/func.sdc
+ECO1_SHIFT_SDC := $(ECO1_SRC)/constraints/shift.sdc
 
 # The ECO's stages run at their own fixed thread count, so that they can
 # run beside the release's sign-off on the same machine
@@ -23,7 +25,7 @@ ECO1_ROUNDS  := 3
 ECO1_LATE_HOLD_MARGIN_PS := 0
 ECO1_SLEW_MARGIN_PS := 1
 ECO1_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(ECO1_THREADS)
-ECO1_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
+ECO1_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py constraints/*.sdc)
 
 export ECO1_ROUNDS ECO1_LATE_HOLD_MARGIN_PS ECO1_SLEW_MARGIN_PS
 
@@ -46,7 +48,7 @@ $(ECO1)/patch.sha256: FORCE
 $(ECO1)/design.json: $(ECO1)/patch.sha256
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
-	cp -r design.json rtl tb model $(ECO1_SRC)/
+	cp -r design.json rtl tb model constraints $(ECO1_SRC)/
 	patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH)
 	python3 eco/design_json.py $(ECO1_SRC) > $@
 
@@ -94,14 +96,14 @@ eco1-frozen: $(ECO1_EDIT)
 # ------------------------------------------------------------------
 
 $(ECO1)/eco_wire/inputs.sha256: $(ECO1_EDIT) FORCE
-	$(call stamp,$(ECO1_EDIT) $(BUILD)/eco_wire/$(TOP).spef $(SDC) $(SHIFT_SDC) eco/eco1_route.tcl eco/eco_lib.tcl eco/hold_report.tcl eco/spef_without.py \
+	$(call stamp,$(ECO1_EDIT) $(BUILD)/eco_wire/$(TOP).spef $(ECO1_SDC) $(ECO1_SHIFT_SDC) eco/eco1_route.tcl eco/eco_lib.tcl eco/hold_report.tcl eco/spef_without.py \
 	  flow/extract.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/eco.tcl,\
 	  $(TOOLS) ECO1_ROUNDS=$(ECO1_ROUNDS) ECO1_LATE_HOLD_MARGIN_PS=$(ECO1_LATE_HOLD_MARGIN_PS) ECO1_SLEW_MARGIN_PS=$(ECO1_SLEW_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SLEW_BUFFER=$(SLEW_BUFFER) \
 	  $(foreach setting,$(ROUTE_SETTINGS),$(setting)=$($(setting))))
 
 $(ECO1_ROUTE): $(ECO1)/eco_wire/inputs.sha256
 	$(call run,env BUILD=$(ECO1) ECO_RELEASE_SPEF=$(BUILD)/eco_wire/$(TOP).spef THREADS=$(ECO1_THREADS) \
-	  $(ECO1_OPENROAD) eco/eco1_route.tcl,eco1_route)
+	  SDC=$(ECO1_SDC) SHIFT_SDC=$(ECO1_SHIFT_SDC) $(ECO1_OPENROAD) eco/eco1_route.tcl,eco1_route)
 
 $(ECO1)/eco_wire/$(TOP).spef: $(ECO1_ROUTE) ;
 
@@ -125,10 +127,13 @@ $(ECO1_GDS): $(ECO1_FINAL)
 # ------------------------------------------------------------------
 
 # The release's project checks, on the ECO's database, netlist,
-# parasitics and chain list
+# parasitics and chain list. The patched constraints differ from the
+# release's in their comments only, so the checks read the release's,
+# and the views take the patched interface constraints.
 ECO1_CHECKS := CHECK_DB=$(ECO1_FINAL) CHECK_SPEF=$(ECO1)/eco_wire/$(TOP).spef \
                SCAN_CHECK_DB=$(ECO1_FINAL) SCAN_NETLIST=$(ECO1)/final/$(TOP).v SCAN_CHAIN_LIST=$(ECO1)/edit/scan_chains.txt \
-               VIEWS_DB=$(ECO1_FINAL) VIEWS_SPEF=$(ECO1)/eco_wire/$(TOP).spef VIEWS_DIR=$(ECO1)/views
+               VIEWS_DB=$(ECO1_FINAL) VIEWS_SPEF=$(ECO1)/eco_wire/$(TOP).spef VIEWS_DIR=$(ECO1)/views \
+               VIEW_CONSTRAINTS=$(ECO1_SRC)/constraints
 ECO1_STEPS  := views check_timing_model check_floorplan check_clocks port-latency check_hold_buffers \
                check_routing check_vt check_resets check_scan scan-shift reset-sim-eco1
 

@@ -103,11 +103,11 @@ output_ns = [0.0, 4.0]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["build/eco1/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["build/eco1/src/constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
 # Scan
@@ -162,6 +162,14 @@ scheme = "qualified"
 from   = ["u_regs.response_data"]
 to     = ["u_regs.hrdata"]
 reason = "bridge read data, loaded on core_clk before the acknowledge is raised, and taken on hclk by a clock gate that the synchronized acknowledge opens"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_regs.host_state", "u_regs.hreadyout", "u_regs.hresp", "u_regs.req", "u_regs.enable_write",
+          "u_regs.irq_enable", "u_regs.irq"]
+modes  = ["func"]
+reason = "hresetn releases the AHB slave's synchronous reset on the hclk edge after which AHB-Lite lets it rise, and asserts it only through u_h_rst (hrst_n | hresetn), so the pin never changes these registers between edges"
 
 [[crossing]]
 scheme = "reset"
