@@ -343,3 +343,65 @@ each finding, its severity, the fix and what covers it.
        check holds the netlist to the RTL there.
      - ``make eco1-mapper-test``, which fails on that mutant and on
        release 1.2's mapper (record of the ECO, section on tests)
+
+3 Revision 2, page end and AHB reset
+====================================
+
+Revision 2 also completes a buffer only once the end of its page is
+known, and releases the AHB slave's reset with ``hresetn`` (specification,
+sections 3.6 and 4.3). Because the reset structure of the ``hclk`` domain
+changed, the repair was read by a reviewer who had no part in it, with
+the requirements, the documents and the RTL difference. The reviewer ran
+the patched bench and a simulation of a late pin, and worked the other
+cases by hand. Nothing was found in the page-end repair. The following
+table gives each finding, its severity, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V6
+     - The interface said only that ``hresetn`` rises after an ``hclk``
+       edge. A pin that rises 2.3 ns after the edge, with 0.9 ns in the
+       block (both within what the documents and constraints allowed),
+       reaches the slave after edge 1: an ``IRQ_ENABLE`` write on edge 1
+       is answered OKAY and lost, and a table read returns stale data.
+     - Fault
+     - The interface and the integration notes give the pin the 1,250 ps
+       of the other AHB inputs. With the constraints' 1 ns bound on its
+       paths in the block, the release is timed within the cycle. The RTL
+       and the constraints' values are unchanged.
+     - Reviewer's simulation with the pin at +0.2 ns (passes) and at +2.3
+       ns (fails, outside the stated budget); the 1 ns bound in sign-off's
+       ``slack`` check
+   * - V7
+     - A fall of ``hresetn`` in the first three cycles after a release,
+       while ``hrst_n`` is still low, acts on the slave's registers
+       between edges, so ``req`` and ``host_state`` can take different
+       values.
+     - Minor
+     - The interface and the integration notes ask for the pin to stay
+       high for at least 4 cycles after a release, and the specification
+       says why. The RTL is unchanged.
+     - Worked by hand; not simulated
+   * - V8
+     - A pulse of ``hresetn`` shorter than about 3 cycles no longer resets
+       the ``hclk`` side.
+     - Note
+     - The interface states the minimum of 8 low cycles for ``hresetn``
+       itself, as section 6 of the interface specification already did
+       for every reset.
+     - Worked by hand; not simulated
+   * - V9
+     - ``hresetn`` is an asynchronous input by the constraints and now
+       reaches about 50 flop inputs through an OR gate, so the crossing
+       check would flag it.
+     - Note
+     - The ECO's sign-off configuration lists that crossing, from
+       ``hresetn`` to the slave's registers, with its reason.
+     - Sign-off ``crossings`` on the ECO's database

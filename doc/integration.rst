@@ -36,10 +36,11 @@ all four trees through a multiplexer at each root when ``test_mode`` is high.
 Every reset input is asynchronous and active low. The block's flops have
 synchronous resets behind a reset synchronizer in each domain, so the PHYs and
 the controller must run their clocks for at least 8 cycles while a reset of
-their domain is asserted. Revision 2 also needs ``hresetn`` to rise after an
-``hclk`` rising edge, as AHB-Lite gives, since its AHB slave leaves reset on
-the first edge at which the pin is high. The interface constraints bound the
-pin's paths by 1 ns from that edge.
+their domain is asserted. Revision 2 also needs ``hresetn`` to rise within
+1,250 ps after an ``hclk`` rising edge, as the other AHB inputs do, and to
+stay high for at least 4 cycles, since its AHB slave leaves reset on the
+first edge at which the pin is high. The interface constraints bound the
+pin's paths in the block by 1 ns, which leaves the rest of the cycle.
 
 2.1 Clock latency at the ports
 ------------------------------

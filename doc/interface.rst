@@ -248,11 +248,13 @@ is in reset as it starts, or enters reset before it completes. A table or
 completed may or may not have taken effect. An ERROR takes the usual two
 cycles with ``hreadyout`` low in the first.
 
-``hresetn`` is asserted asynchronously. It must rise after an ``hclk``
-rising edge and settle before the next, as AHB-Lite gives. In revision 2
-the slave leaves reset on the first ``hclk`` edge at which ``hresetn`` is
-high, so an access whose address phase is sampled on that edge or a later
-one is performed, with the wait states given above. In revision 1 the
+``hresetn`` is asserted asynchronously and stays low for at least 8
+``hclk`` cycles. It rises after an ``hclk`` rising edge, as AHB-Lite
+gives, within the 1,250 ps of the other inputs (1.3), and then stays high
+for at least 4 cycles. In revision 2 the slave leaves reset on the first
+``hclk`` edge at which ``hresetn`` is high, so an access whose address
+phase is sampled on that edge or a later one is performed, with the wait
+states given above. In revision 1 the
 slave leaves reset on the fourth edge, and an access sampled on the first
 to the fourth edge is answered OKAY without wait states and has no effect.
 

@@ -750,9 +750,12 @@ reset of a domain therefore takes effect two to three cycles after the pin
 falls and ends four cycles after it rises. In revision 2 the hclk side of
 ``ahb_regs`` leaves reset with the pin instead, on the first ``hclk`` edge at
 which ``hresetn`` is high, because an AHB-Lite master may start a transfer
-in the cycle after the release. Its reset is ``hrst_n | hresetn``, so it is
-still asserted through the synchronizer, and only the release, which
-AHB-Lite puts after an ``hclk`` edge, comes from the pin. No ASAP7 scan flop has an
+in the cycle after the release. Its reset is ``hrst_n | hresetn``. The pin
+rises within 1,250 ps after an ``hclk`` edge and its paths in the block take
+at most 1 ns, so the release is timed like any AHB input. The assertion
+comes through the synchronizer, since ``hrst_n`` is high when the pin falls.
+That needs the pin high for 4 cycles after a release: a fall in the first
+three would act on the registers between edges. No ASAP7 scan flop has an
 asynchronous reset, so the PHY and the controller must run their clocks for
 at least 8 cycles while the reset is asserted.
 
