@@ -28,23 +28,23 @@ gds   = "build/eco1/final/kerikeri_llr.gds"
 # ------------------------------------------------------------------
 
 # From the difference of the two synthesized netlists (eco/cones.py):
-# 59 cells of new cones and 5 registers are added, and 43 cells that
+# 206 cells of new cones and 9 registers are added, and 146 cells that
 # only the old cones used are removed. The repair of the touched nets
 # may add a delay or slew cell on each new scan hop, new D pin and
-# changed D pin (5 + 5 + 31) and a few buffers on the nets that gain
-# loads, so the bound on added cells is 64 + 41 = 105, rounded to 110.
+# changed D pin (9 + 9 + 65) and a few buffers on the nets that gain
+# loads, so the bound on added cells is 215 + 83 = 298, rounded to 310.
 # No cell of the release is moved: every one is locked while the new
-# cells are legalized. The edit changes the pins of 177 nets; the
+# cells are legalized. The edit changes the pins of 538 nets; the
 # incremental route may take up the nets of cells beside a pin that it
 # cannot reach, as the release's own ECO stage does, so the bound is
-# 177 and as many again.
+# 538 and as many again.
 [[goal]]
 figure = "cells_added"
-max    = 110
+max    = 310
 
 [[goal]]
 figure = "cells_removed"
-max    = 43
+max    = 146
 
 [[goal]]
 figure = "cells_moved"
@@ -52,7 +52,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 354
+max    = 1076
 
 # ------------------------------------------------------------------
 # Macros
