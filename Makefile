@@ -332,9 +332,11 @@ reset-sim:
 reset-sim-netlist: $(NETLIST)
 	BUILD=build NETLIST=$(NETLIST) tests/reset_sim/run.sh
 
+RESET_PIN_SCOPES ?=
+
 check_resets check_vt: $(CHECK_DB)
 	@log=$(dir $(CHECK_DB))$@.log; \
-	env CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/$@.tcl > $$log 2>&1; \
+	env CHECK_DB=$(CHECK_DB) RESET_PIN_SCOPES=$(RESET_PIN_SCOPES) $(OPENROAD) flow/$@.tcl > $$log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|info|$@)' $$log; \
 	if [ $$status -ne 0 ]; then tail -5 $$log; fi; exit $$status
 

@@ -129,11 +129,12 @@ $(ECO1_GDS): $(ECO1_FINAL)
 # The release's project checks, on the ECO's database, netlist,
 # parasitics and chain list. The patched constraints differ from the
 # release's in their comments only, so the checks read the release's,
-# and the views take the patched interface constraints.
+# and the views take the patched interface constraints. hresetn also
+# releases the AHB slave's registers in revision 2.
 ECO1_CHECKS := CHECK_DB=$(ECO1_FINAL) CHECK_SPEF=$(ECO1)/eco_wire/$(TOP).spef \
                SCAN_CHECK_DB=$(ECO1_FINAL) SCAN_NETLIST=$(ECO1)/final/$(TOP).v SCAN_CHAIN_LIST=$(ECO1)/edit/scan_chains.txt \
                VIEWS_DB=$(ECO1_FINAL) VIEWS_SPEF=$(ECO1)/eco_wire/$(TOP).spef VIEWS_DIR=$(ECO1)/views \
-               VIEW_CONSTRAINTS=$(ECO1_SRC)/constraints
+               VIEW_CONSTRAINTS=$(ECO1_SRC)/constraints RESET_PIN_SCOPES=hresetn:u_regs
 ECO1_STEPS  := views check_timing_model check_floorplan check_clocks port-latency check_hold_buffers \
                check_routing check_vt check_resets check_scan scan-shift reset-sim-eco1
 

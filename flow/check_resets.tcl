@@ -154,37 +154,80 @@ proc output_net {inst} {
 # ------------------------------------------------------------------
 
 # Each port reaches its synchronizer's first two stages through one gate
-# whose other input is test_mode
+# whose other input is test_mode. RESET_PIN_SCOPES (port:instance, comma
+# separated) lets a port also release the D pins of its own domain's
+# flops under one instance, as revision 2's hresetn does for u_regs.
+set scopes [dict create]
+if {[info exists ::env(RESET_PIN_SCOPES)] && $::env(RESET_PIN_SCOPES) ne ""} {
+  foreach entry [split $::env(RESET_PIN_SCOPES) ","] {
+    lassign [split $entry ":"] scope_port scope_inst
+    dict set scopes $scope_port $scope_inst
+  }
+}
+
+proc released_pin {iterm scope clock} {
+  if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} {
+    return 0
+  }
+  set inst [$iterm getInst]
+  if {![dict exists $::flop_masters [[$inst getMaster] getName]]} {
+    return 0
+  }
+  if {[string first "$scope." [string map {\\ {}} [$inst getName]]] != 0} {
+    return 0
+  }
+  return [expr {[clocks_at $inst] eq [list $clock]}]
+}
+
 set misses {}
 foreach {port sync clock} $domains {
   set expected [list $sync.u_stage1/RESETN $sync.u_stage2/SETN]
   lassign [fanout_ends [[$block findBTerm $port] getNet]] ends gates
   set names [lsort [dict keys $ends]]
-  if {$names ne $expected} {
-    set unexpected {}
-    foreach name $names {
-      if {$name ni $expected} {
-        lappend unexpected $name
-      }
+  set released 0
+  set unexpected {}
+  foreach name $names {
+    if {$name in $expected} continue
+    if {[dict exists $scopes $port] && [released_pin [dict get $ends $name] [dict get $scopes $port] $clock]} {
+      incr released
+      continue
     }
+    lappend unexpected $name
+  }
+  foreach name $expected {
+    if {$name ni $names} {
+      lappend misses "$port does not reach $name"
+    }
+  }
+  if {[llength $unexpected]} {
     lappend misses "$port reaches [llength $names] pins, unexpected [lrange $unexpected 0 4]"
   }
-  if {[llength $gates] != 1} {
-    lappend misses "$port passes [llength $gates] gates"
-    continue
-  }
-  set sources {}
-  foreach iterm [[lindex $gates 0] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sources [lindex [source_of [$iterm getNet]] 1]
+  if {[dict exists $scopes $port]} {
+    puts [format "info  %-20s releases %d D pins of %s flops under %s" $port $released $clock [dict get $scopes $port]]
+    if {$released == 0} {
+      lappend misses "$port releases no flop under [dict get $scopes $port]"
     }
   }
-  if {[lsort $sources] ne [lsort [list $port test_mode]]} {
-    lappend misses "$port gate inputs from $sources"
+
+  # The test_mode gate ahead of the stages
+  set test_gates 0
+  foreach gate $gates {
+    set sources {}
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sources [lindex [source_of [$iterm getNet]] 1]
+      }
+    }
+    if {[lsort $sources] eq [lsort [list $port test_mode]]} {
+      incr test_gates
+    }
+  }
+  if {$test_gates != 1 || (![dict exists $scopes $port] && [llength $gates] != 1)} {
+    lappend misses "$port passes [llength $gates] gates, $test_gates of them with test_mode"
   }
 }
 check reset_ports [expr {[llength $misses] == 0}] \
-  "each reset port reaches only RESETN and SETN of its own first two stages, through the test_mode gate; misses: $misses"
+  "each reset port reaches only RESETN and SETN of its own first two stages, through the test_mode gate, and the flops of its scope; misses: $misses"
 
 # ------------------------------------------------------------------
 # Synchronizer outputs
