@@ -19,7 +19,7 @@ kerikeri_llr_eco1,bench_long_segment_words_per_us,800
 kerikeri_llr_eco1,cell_area_um2,10866.5
 kerikeri_llr_eco1,core_area_um2,45163
 kerikeri_llr_eco1,die_area_um2,47057.2
-kerikeri_llr_eco1,excepted_endpoints,13067
+kerikeri_llr_eco1,excepted_endpoints,13101
 kerikeri_llr_eco1,exceptions,21
 kerikeri_llr_eco1,hold_slack_ns,0.003393
 kerikeri_llr_eco1,max_delays_ns,1
