@@ -100,6 +100,9 @@ E3   Revision 2 ECO on run 28's final      eco route,    +18.8     0         +3.
 29   Commit 46f08e4 from an empty build    eco_vt, then  +17.3     0         +3.6     0         0          -
      folder, release 1.3 (machine          stopped in
      replaced, slower)                     eco_wire
+30   Commits 2f0188d and 4f29cc5 from an   sign-off,     +19.9     0         +3.4     0         0          22,926
+     empty build folder, release 1.3 with  pass
+     the page-end and AHB-reset repairs
 ===  ====================================  ============  ========  ========  =======  ========  =========  ========
 
 2 Records
@@ -192,10 +195,17 @@ The runs that decided something are described in these records:
   release run of revision 2 on a slower machine, its stage times against
   run 28's, the change to the order of ``make signoff``'s steps, and
   what is left to run.
+- *Run 30, release 1.3: revision 2 with the page-end and AHB-reset
+  repairs* (run 30): the difference of the netlists and the cone
+  script's confirmation rounds, the stage times against runs 28 and E3,
+  both sign-off commands and their record, the project checks of both
+  databases, the tests that fail on the unrepaired RTL, and the figures
+  before and after.
 
 The pictures ``eco1_routed.png`` and ``eco1_routed_small.png`` show run
-E2's final database, and ``eco1_added_detail.png`` the band around the
-71 cells that the ECO added, highlighted (``make eco1-images``).
+30's ECO database (revision 2, release 1.3), and ``eco1_added_detail.png``
+the band around the 220 cells that the ECO added, highlighted (``make
+eco1-images``).
 
 The picture ``routed.png`` shows run 28's final database (commit 882c6e5), fill
 included, without the power grid, and ``routed_small.png`` is the same at

@@ -10,8 +10,10 @@ buffers per channel and serves the LDPC decoder's read port with one
 one flat level, `kerikeri_llr`, in ASAP7 with `core_clk` at 1.0 GHz, 19
 SRAM macros and about 63,000 cells, on a 177.12 x 265.68 um outline.
 Revision 2 of the block, which answers a read of a block beyond the
-codeword as an error (interface specification, section 2.1), is made as an
-ECO on release 1.2's routed database.
+codeword as an error (interface specification, section 2.1), keeps the
+flags of a page that ends in padding and performs an AHB access made just
+after `hresetn` rises, is made as an ECO on release 1.2's routed database
+and is release 1.3.
 
 ![Routed kerikeri_llr, run 28](runs/routed_small.png)
 
@@ -53,7 +55,8 @@ project check passed. The record was renewed from run 28's build with
 28's build then gave `SIGNOFF PASS kerikeri_llr: 28 passed`, with the
 release bars applied and no check left unrun. This is release 1.1's
 procedure, with one full run; the releases table says so. **Release 1.2
-is signed off.**
+is signed off.** **Release 1.3**, revision 2, is signed off by run 30 (section
+Revision 2).
 
 The table gives each target against run 28; figures are sign-off's
 unless a project check is named.
@@ -99,104 +102,108 @@ notes give its figures.
 
 Revision 2 answers a read of a block beyond 287 with a valid zero beat,
 sets `STATUS[5]` and reads 2 in the version field of `ID` (interface
-specification, sections 2.1 and 4). Release 1.2's database was frozen,
-so the change is an ECO on run 28's final database. Release 1.2's RTL,
-testbench, constraints and flow stay as they are, and `make` still
-rebuilds its database. `eco/revision2.patch` changes the RTL, the model
-and the testbench in a copy under `build/eco1/`, and the ECO's stages
+specification, sections 2.1 and 4). It also repairs two faults that
+release 1.2 keeps: a buffer completes only once the end of its page is
+known, so the truncated and overlong flags of a page whose last entries
+are padding are kept (specification, section 3.6), and the AHB slave
+leaves reset on the first `hclk` edge at which `hresetn` is high, so an
+access made right after the reset is performed (interface specification,
+section 4.1). Release 1.2's database was frozen, so revision 2 is an ECO
+on its final database. Release 1.2's RTL, testbench, constraints and flow
+stay as they are, and `make` still rebuilds its database.
+`eco/revision2.patch` changes the RTL, the model, the testbench and the
+constraints' comments in a copy under `build/eco1/`, and the ECO's stages
 copy the changed register cones into the routed database (specification,
 section 11). The ECO has its own sign-off configuration,
-`signoff/kerikeri_llr_eco1.toml`, with the release's limits and a frozen
-table.
+`signoff/kerikeri_llr_eco1.toml`, with the release's limits, a frozen
+table and goals on the cells and nets that it may change.
 
-Run E1 built the ECO on run 28's build folder with the scripts of commit
-8098caf, and failed `electrical` (port buffers on `haddr[3]` and
-`hwdata[5]`) and `check_hold_buffers` (the ECO's delay cells misnamed);
-the scripts were mended after it. Run E2 built the ECO again with the
-mended scripts (commit 3c88072), on the same build folder (record of runs
-E1 to E3, sections 6 and 7):
+Run 30 built revision 2 from an empty build folder on a fresh clone:
+release 1.2's stages (`make final power-sources`, commit 2f0188d, no
+stage input changed since), then, at commit 4f29cc5 and later, the ECO's
+stages and both sign-off commands with `SIGNOFF_ARGS=--release`, and
+every project check on both databases (record of run 30). The steps are
+`make signoff`'s, started one by one in a different order. The ECO added
+215 cells and removed 146, and routed 544 nets again in one detailed
+route of 26 minutes, with 0 router violations.
 
-- `make signoff-eco1 SIGNOFF_ARGS=--record`: every project check passes,
-  and the sign-off command wrote the configuration's rows to
-  `runs/signoff.csv`. It failed only on the pending rows of E1's misses,
-  which no longer failed; the rows are removed.
-- `signoff run signoff/kerikeri_llr_eco1.toml` on E2's database then
-  gave `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`, with `frozen`,
-  `equiv` (against the patched netlist), `rtl`, `gatesim`, `bench`,
-  `mutants`, `slack`, `electrical`, `drc`, `lvs` and `record` among the
-  passes, and with `--release` the same, `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`
-  (release bars applied, 0 checks not run).
+- Release 1.2's sign-off command on run 30's release database:
+  `SIGNOFF PASS kerikeri_llr: 28 passed`, with the release bars.
+- The ECO's sign-off command, first pass: `SIGNOFF FAIL
+  kerikeri_llr_eco1: 28 passed; failed: record`, on the excepted
+  endpoints alone (13,101 against E2's 13,067): `hresetn`'s exceptions
+  now cover the slave's registers too. The figure was renewed with
+  `--only exceptions --record` (commit c435249), and the second pass, on
+  the same database, gave `SIGNOFF PASS kerikeri_llr_eco1: 29 passed`,
+  with the release bars applied and `frozen`, `goals`, `equiv`, `rtl`,
+  `gatesim`, `crossings` and `record` among the passes.
+- Project checks: all 12 of the release's steps pass on release 1.2's
+  database, and all 12 of revision 2's on the ECO's, with the abstracts
+  equal. On the first pass `check_resets` failed on the ECO's database,
+  as it should, since `hresetn` now reaches the slave's registers; the
+  check takes that scope since commit fe71d16 and passes. Both
+  `scan-shift` steps were killed by the kernel for memory on their first
+  pass, beside the two sign-off commands, and passed when run again.
 
-E2's route stage took two detailed routes, the second for a slew buffer
-on a net that the ECO does not touch. Run E3 (commit 46f08e4) buffers
-that pin before the first route, and its route stage took one, 2,245 s
-against 4,615 (section 8 of the same record). Every project check passed
-on E3's database. The sign-off command's verdict on E3 was not read,
-because its machine was replaced while the command ran, and the build
-folder was lost with it.
-
-The mapper has a bench of its own since commit 64ff9de (`make
-eco1-mapper-test`, in the test command). It checks the 16 bank read
-enables, which no port of the block shows, and kills the hand mutant
-that reads a bank for a request beyond the codeword (design review R32).
-
-E2 is revision 2's candidate that passes. **Release 1.3 is not made**. Its
-run, `make signoff` from a fresh clone with an empty build folder and home
-folder, started as run 29 (commit 46f08e4) and had finished the ECO stage
-and `eco_vt` (their figures equal run 28's) and was in `eco_wire` when the
-working session ended, at about 22:25 UTC. Its machine is about half as
-fast as run 28's (record of run 29). Revision 2 is therefore not signed
-off as a release.
+The mapper has a bench of its own (`make eco1-mapper-test`, in the test
+command). It checks the 16 bank read enables, which no port of the block
+shows, and kills the hand mutant that reads a bank for a request beyond
+the codeword (design review R32). The patched top-level bench checks the
+three ways a padded page can end, with a pause before the entry that
+decides its flags, on both channels, and an AHB write and table access
+on each of the first five `hclk` edges after `hresetn` rises; both fail
+on the unrepaired RTL (record of run 30).
 
 The table gives revision 2's figures beside release 1.2's; sign-off's
-unless a project check is named.
+unless a project check is named. Run 30's release database gave run 28's
+figures.
 
-| Target | Limit | Release 1.2 (run 28, 882c6e5) | Revision 2 (run E2, 3c88072) | State |
+| Target | Limit | Release 1.2 (run 28, 882c6e5) | Revision 2 (run 30, c435249) | State |
 |---|---|---|---|---|
-| Setup at SS, `func` | 0 ps | +16.8 ps | +18.0 ps | met |
-| Hold at SS, TT, FF, `func` | 0 ps | +18.0, +11.6, +3.6 ps | +18.0, +11.7, +3.4 ps | met |
-| Hold at SS, TT, FF, `shift` | 0 ps | +24.8, +15.0, +3.6 ps | +24.8, +15.0, +3.4 ps | met |
+| Setup at SS, `func` | 0 ps | +16.8 ps | +19.9 ps | met |
+| Hold at SS, TT, FF, `func` | 0 ps | +18.0, +11.6, +3.6 ps | +18.0, +12.0, +3.4 ps | met |
+| Hold at SS, TT, FF, `shift` | 0 ps | +24.8, +15.0, +3.6 ps | +24.8, +14.8, +3.4 ps | met |
 | Slew, capacitance | Liberty's | worst 319.9 ps at SS | worst 318.4 ps at SS (`_101871_/C1`) | met |
 | Port buffers | a buffer at each switching port | 0 ports without | 0 ports without | met |
-| Skew, insertion of `core_clk` (`check_clocks`) | 80 ps, 350 ps | 73.2/309.8, 63.3/244.6, 60.2/208.8 ps at SS, TT, FF | 74.7/314.0, 64.6/247.9, 61.4/211.6 ps | met |
-| Hold buffers (`check_hold_buffers`) | under 10% of cell area | 2,154, 219.55 um2, 2.02% | 2,160, 219.91 um2, 2.02%: the ECO's 6 delay cells add 1 to `core_clk` register data, 3 to `hclk` register data and 2 to `hclk` scan hops | met |
+| Skew, insertion of `core_clk` (`check_clocks`) | 80 ps, 350 ps | 73.2/309.8, 63.3/244.6, 60.2/208.8 ps at SS, TT, FF | 75.8/313.5, 65.6/247.9, 61.9/211.8 ps | met |
+| Hold buffers (`check_hold_buffers`) | under 10% of cell area | 2,154, 219.55 um2, 2.02% | 2,158, 219.79 um2, 2.02%: the ECO's 4 delay cells add 1 to `core_clk` register data, 1 to `hclk` register data and 2 to `hclk` scan hops | met |
 | Scan chains (`check_scan`, `scan-shift`) | 16 within 5%, lockups, pairs adjacent | 806 to 807, 3 lockups, 46 pairs | 806 to 809, 3 lockups, 47 pairs | met; `scan-shift` passes (16 chains, 1,618 cycles); `reset-sim-eco1` passes (7 outputs known) |
+| Reset pins (`check_resets`) | each pin reaches its synchronizer only | pass | pass, with `hresetn` also releasing the 15 reset registers of `u_regs` | met |
 | SLVT share, flavours (`check_vt`) | 28% | 0.23% | 0.23% | met |
 | M7 corridors, routing (`check_routing`) | no wire inside | 0 | 0 shapes inside | met |
 | Floorplan, port latency, timing models, views | pass | pass | pass (`check_floorplan`, `port-latency`, `check_timing_model`, `views`) | met |
 | Abstract against release 1.2's (`abstract-compare`) | equal | - | equal, line for line | met |
-| Power, leakage | none | 77.76 mW, 2.544 mW | 77.78 mW, 2.544 mW | reported |
+| Power | none | 77.76 mW | 77.79 mW | reported |
 | Static IR drop | 2% per rail | 1.08% | 1.08% | met |
 | Routing, DRC, LVS | clean | pass | pass, 0 router violations | met |
-| Testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 runs; 97.68% lines, 97.57% branches; 30 and 18 | 12 runs of the patched bench; 97.69%, 97.57%; 30 and 18 | met |
-| Equivalence, gate-level | pass | pass | pass against the patched netlist | met |
-| Sign-off record (`record`) | within 2% of `runs/signoff.csv` | rows of run 28 | rows of run E2 | met on E2's own rows |
+| Testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 runs; 97.68% lines, 97.57% branches; 30 and 18 | 12 runs of the patched bench; 97.70%, 97.57%; 30 and 18 | met |
+| Equivalence, gate-level, RTL match, crossings | pass | pass | pass against the patched netlist; the crossing from `hresetn` into `u_regs` listed with its reason | met |
+| Frozen placement, pins, clock tree, ports (`frozen`) | no change but those listed | - | 0 changes | met |
+| Sign-off record (`record`) | within 2% of `runs/signoff.csv` | rows of run 28 | rows of E2, and run 30's excepted endpoints | met |
 
-What the ECO changed on run 28's final database, from the sign-off's
-`frozen` check and the ECO's logs of run E2:
+What the ECO changed on release 1.2's final database, from the sign-off's
+`goals` and `frozen` checks and the ECO's logs of run 30:
 
-| Figure | Bound | Run E2 |
+| Figure | Bound | Run 30 |
 |---|---|---|
-| Cells added | 110 | 71: 59 of the new cones, 5 registers, 6 delay cells, 1 slew buffer |
-| Cells removed | 43 | 43, left without loads by the new cones |
+| Cells added | 310 | 220: 206 of the new cones, 9 registers, 4 delay cells, 1 slew buffer |
+| Cells removed | 146 | 146, left without loads by the new cones |
 | Cells moved, resized | 0 | 0, 0 |
-| Nets routed again | 354 | 256 |
-| Cell area | - | 10,866.5 um2 against 10,863.1 (+3.4) |
-| Power | - | 77.78 mW against 77.76 |
-| Setup at SS | - | +18.0 ps against +16.8 |
+| Nets routed again | 1,076 | 715 |
+| Cell area | - | 10,870.8 um2 against 10,863.1 (+7.7) |
+| Power | - | 77.79 mW against 77.76 |
+| Setup at SS | - | +19.9 ps against +16.8 |
 | Hold at FF | - | +3.4 ps against +3.6 |
-| Route stage | - | 4,615 s, two detailed routes of 33 and 34 minutes |
-
-The second detailed route mends slew on a net that the ECO did not
-touch: `_050522_`, at 319.9 ps against 320 in release 1.2, read 329.2 ps
-after the first route beside it, and got a buffer. E1 met the same net.
+| Route stage | - | 2,294 s, one detailed route of 26 minutes |
 
 ## RTL freeze
 
-The RTL is frozen at its state of commit 3696e5d, unchanged since then and
-through run 28. The runs of this pass asked for no RTL change. A later
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+Release 1.2's RTL is frozen at its state of commit 3696e5d, unchanged
+since then and through runs 28 and 30. Revision 2's RTL is release 1.2's
+with `eco/revision2.patch`, which changed last for the page-end and
+AHB-reset repairs (commit c340419), each with the test that fails
+without it. A later RTL change needs a reason from a report, a review or
+a failing test, named in its commit.
 
 ## Releases
 
@@ -204,7 +211,7 @@ in its commit.
 |---|---|---|---|
 | 1.0 | 5fe99c7 | 25, `make signoff` from an empty build folder, 13,953 s on 8 threads | `SIGNOFF PASS kerikeri_llr: 28 passed`; 12 of 13 project steps pass, `check_clocks` fails on `core_clk`; not signed off |
 | 1.1 | 59a5d17, record f165d71 | 27, `make signoff` from an empty build folder, 15,646 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.0's figures); 12 of 12 project checks pass; after the record's renewal, `--release`: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run) |
-| 1.3 | - | 29, `make signoff` of 46f08e4 from an empty build folder, stages to `eco_vt` done (equal to run 28's), stopped in `eco_wire` when the working session ended | Not made. Candidate run E2 (scripts of 3c88072, on run 28's build folder): `SIGNOFF PASS kerikeri_llr_eco1: 30 passed`, `--release` on its build: `SIGNOFF PASS` (release bars applied, 0 checks not run); every project check passes on its database; `runs/signoff.csv` has its rows. Run E3 (46f08e4, one detailed route): every project check passes, sign-off verdict not read |
+| 1.3 | c435249 (revision 2; its stages' inputs from 4f29cc5, release 1.2's from 2f0188d) | 30, from an empty build folder on a fresh clone: release 1.2's stages, then the ECO and both sign-off commands with `--release`, `make signoff`'s steps started one by one; 14,357 s to release 1.2's GDS, 2,489 s for the ECO's stages, 6 h 13 min in all to the ECO's second sign-off pass | `SIGNOFF PASS kerikeri_llr_eco1: 29 passed` (release bars applied, 0 checks not run) after the record's renewal of its excepted endpoints, and `SIGNOFF PASS kerikeri_llr: 28 passed` on the rebuilt release 1.2; 12 of 12 project checks pass on each database, and the abstracts are equal. Run 29 (46f08e4), an earlier start, stopped in `eco_wire` when its session ended |
 | 1.2 | 882c6e5, record 2ebdbfc | 28, `make signoff` from an empty build folder, 16,114 s on 8 threads | `SIGNOFF FAIL` on `record` alone (release 1.1's figures); 12 of 12 project checks pass; after the record's renewal, `--release` on run 28's build: `SIGNOFF PASS kerikeri_llr: 28 passed` (release bars applied, 0 checks not run). Release 1.1's procedure, with one full run: the release run is run 28 itself, and the record's renewal and the `--release` run judged its build |
 
 Run 26 (commit 15e295d), the first attempt at release 1.1, stopped in
@@ -218,34 +225,35 @@ home folder. Every figure in the table of targets comes from run 28.
 
 ## Open items
 
-- Release 1.3 is not made (section Revision 2). Its run, `make signoff`
-  from a fresh clone with an empty build folder and home folder,
-  rebuilds release 1.2 and the ECO. On the machine of run 28 it would
-  have taken about 4 h 50 min with E3's single detailed route. Run 29,
-  on the machine that replaced it, took 9,415 s for the route
-  stage against run 28's 4,188 s, so the whole run would take about
-  11 h, more than a working session. It must either run on a faster
-  machine or be taken up again from its build folder in a later session,
-  since each stage is redone only when its inputs change (record of run
-  29).
-- E3's sign-off verdict was not read (section Revision 2): until run 29
-  ends, E2 is the only ECO database with a `SIGNOFF PASS`, and E3's
-  scripts, which run 29 uses, have passed only the project checks.
-- The ECO's cone script compares the netlists by simulation and falls
-  back to structure for nearly constant nets, so `enable_write`, whose
-  function is unchanged, was copied needlessly (4 cells). Only the
-  equivalence check proves the edit.
+- Run 30 ran `make signoff`'s steps one by one, in an order that put
+  the ECO's sign-off command first, and not as one `make signoff`; the
+  two `scan-shift` steps were killed by the kernel for memory beside the
+  two sign-off commands on their first pass and passed when run again
+  (record of run 30). The order of `make signoff` itself was last run
+  to its end by run 28, before the ECO was part of it.
+- The ECO's cone script compares the netlists by simulation, confirms a
+  match between cones of different structure over 32 more sets of
+  random patterns, and falls back to structure for nearly constant nets.
+  Only the equivalence check proves the edit; it passed on the edit
+  stage's database and in sign-off (run 30).
+- The patched bench cuts a padded page at entries 3 to 8 of its last
+  segment, not at entry 2, since a lane decodes from a window over two
+  entries and writes nothing until entry 2 arrives. Its built pages use
+  raw segments apart from the last, one seed each.
+- A fall of `hresetn` within three `hclk` cycles of its release acts on
+  the AHB slave's registers between edges (design review V7). The
+  interface asks for 4 cycles high; no test drives the shorter case.
 - A bank read enable left on for a request beyond the codeword shows at
   no port, so a hand mutant that drops the range term from the read
   enables alone survives the top-level bench. The mapper's own bench
   kills it (design review R32). A mutant that changes only the load
   enable of the address registers of banks that are not read would
   survive both benches, since revision 2 lets such a request move them.
-- The `core_clk` tree's arrivals rose by 2 to 4 ps in the ECO (skew 74.7
-  ps at SS against 73.2, runs E1 and E2, 73.9 ps in E3): in trial E1a the detailed
-  routes had moved the trunk's wire at the clock multiplexer; neither
-  E2's nor E3's database was read at that pin (record of runs E1 to E3).
-
+- The `core_clk` tree's arrivals rose by 2 to 4 ps in the ECO (skew 75.8
+  ps at SS against 73.2 in run 30, 74.7 ps in runs E1 and E2): in trial
+  E1a the detailed routes had moved the trunk's wire at the clock
+  multiplexer; no later ECO database was read at that pin (record of
+  runs E1 to E3).
 - Hold is at its thinnest at FF: +3.6 ps in both modes on the scan hop
   from `g_channel[0].u_crossbar.bank_wr_data[46]` to
   `g_channel[0].u_crossbar.g_bank[1].route_data[25]/SI`, and +5.3 ps on
