@@ -1207,8 +1207,11 @@ so it is made as an ECO on that database (interface specification,
 section 2.1, gives the change). The release's RTL, testbench,
 constraints and flow scripts stay as they are, and ``make`` still
 rebuilds release 1.2's database from them. The change is the patch
-``eco/revision2.patch`` to the RTL, the model and the testbench, which
-``make`` applies to a copy under the build folder. The ECO's stages are
+``eco/revision2.patch`` to the RTL, the model, the testbench and the
+comments of the constraints, which ``make`` applies to a copy under the
+build folder. Besides the read range it holds two repairs, a buffer that
+waits for the end of its page (3.6) and the AHB slave's release with
+``hresetn`` (4.3). The ECO's stages are
 given in the following table.
 
 ==========  ==================================================================
@@ -1218,7 +1221,8 @@ synth       The patched copy, synthesized by the release's own script
 edit        Both netlists and the release's final database written out as
             text. ``eco/cones.py`` simulates both netlists on the same
             random register, macro and port values and lists the
-            registers whose inputs differ. Their fan-in cones are copied
+            registers whose inputs differ. A match between cones of
+            different structure must hold over 32 more sets of values. Their fan-in cones are copied
             into the database, reusing every net whose value equals a
             release net's, and the cells left without loads are removed.
             New registers take their scan twin, go on free sites with
