@@ -368,8 +368,11 @@ shift simulation (8 to build the model of the final netlist, 6 to run
 it). Run 27 took 4 h 21 min with one round of `eco_wire`,
 sharing the machine with another run, and run 25 took 3 h 53 min
 alone. On the machine of run 29 every stage took about twice as long
-(the route stage 9,415 s against 4,188). The detailed router takes about
-32 GB: run no second route beside it on a machine of 47 GB. `make
+(the route stage 9,415 s against 4,188), and on run 30's about 1.3 times
+as long in the route stage (5,331 s). The detailed router takes about
+32 GB: run no second route beside it on a machine of 47 GB. Two sign-off
+commands side by side with a scan shift simulation (18 GB to build its
+model) need more than 47 GB (run 30). `make
 power-sources` writes the IR-drop feed points, one per rail every 50 um on
 the M9 straps, into `signoff/kerikeri_llr.power.toml`.
 
