@@ -209,8 +209,8 @@ foreach {port sync clock} $domains {
     }
   }
 
-  # The test_mode gate ahead of the stages
-  set test_gates 0
+  # The test_mode gate ahead of the stages, and the gate that drives them
+  set test_gates {}
   foreach gate $gates {
     set sources {}
     foreach iterm [$gate getITerms] {
@@ -219,11 +219,24 @@ foreach {port sync clock} $domains {
       }
     }
     if {[lsort $sources] eq [lsort [list $port test_mode]]} {
-      incr test_gates
+      lappend test_gates $gate
     }
   }
-  if {$test_gates != 1 || (![dict exists $scopes $port] && [llength $gates] != 1)} {
-    lappend misses "$port passes [llength $gates] gates, $test_gates of them with test_mode"
+  if {[llength $test_gates] != 1 || (![dict exists $scopes $port] && [llength $gates] != 1)} {
+    lappend misses "$port passes [llength $gates] gates, [llength $test_gates] of them with test_mode"
+    continue
+  }
+  foreach name $expected {
+    set inst [$block findInst [file dirname $name]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+    if {$iterm eq "NULL"} {
+      lappend misses "no pin $name"
+      continue
+    }
+    lassign [source_of [$iterm getNet]] kind driver
+    if {$kind ne "pin" || [$driver getInst] ne [lindex $test_gates 0]} {
+      lappend misses "$name is not driven by the test_mode gate"
+    }
   }
 }
 check reset_ports [expr {[llength $misses] == 0}] \
